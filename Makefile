@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 
-.PHONY: synth floorplan place cts route finish ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff
+.PHONY: synth floorplan place cts route finish ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff
 
 synth:
 	$(ORFS) synth
@@ -29,13 +29,13 @@ floorplan:
 place:
 	$(ORFS) place
 
-# The tree stage ends with a hold repair in scan shift, once for each new tree,
+# The tree stage ends with a hold repair in scan shift and capture, once for each new tree,
 # which rewrites 4_cts.odb.
 cts:
 	$(ORFS) cts
 	test $(LOGS)/4_2_shift_hold.log -nt $(RESULTS)/4_1_cts.odb || \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
-	grep -q '^sf: shift hold after repair' $(LOGS)/4_2_shift_hold.log
+	grep -q '^sf: capture hold after repair' $(LOGS)/4_2_shift_hold.log
 
 route: cts
 	$(ORFS) route
@@ -85,6 +85,10 @@ ci-signoff:
 # Testbench on its own, with a pass and fail count
 bench:
 	$(MAKE) -f tb/bench.mk bench
+
+# Directed runs for the review cases, capped_class among them
+review:
+	$(MAKE) -f tb/review.mk review
 
 # Protocol models, outside CI
 model:

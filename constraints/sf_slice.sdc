@@ -2,20 +2,23 @@
 # Times in ps, capacitance in fF.
 
 # Mode
-# SF_MODE is func or shift in sign-off. The flow sets no mode and is
+# SF_MODE is func, shift or capture in sign-off. The flow sets no mode and is
 # constrained as func with scan_en left free, so that the shift paths into
-# the scan flops get hold repair.
+# the scan flops get hold repair. Capture has test_mode high and scan_en low,
+# so the control registers take clk through the test clock mux while the
+# functional paths between the two domains are live.
 set mode flow
 if {[info exists ::env(SF_MODE)]} {
     set mode $::env(SF_MODE)
 }
-if {$mode ni {flow func shift}} {
+if {$mode ni {flow func shift capture}} {
     error "sf_slice.sdc: unknown mode $mode"
 }
 
 # Core clock
-# Scan shift runs clk at 100 MHz.
-set clk_period [expr {$mode eq "shift" ? 10000 : 1111}]
+# Scan shift and capture run clk at 100 MHz.
+set test_clocking [expr {$mode in {shift capture}}]
+set clk_period [expr {$test_clocking ? 10000 : 1111}]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Control clock
@@ -54,6 +57,12 @@ if {$mode eq "shift"} {
 
     # Scan enable is asserted for the whole shift.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+    # Capture selects clk at the test clock mux, as shift does.
+    set_case_analysis 1 [get_ports test_mode]
+
+    # Scan enable is low, so the scan multiplexers pass functional data.
+    set_case_analysis 0 [get_ports scan_en]
 } else {
     # Functional timing holds the test clock mux on the divided clock.
     set_case_analysis 0 [get_ports test_mode]
@@ -72,8 +81,8 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set other_budget [expr {0.4 * $clk_period}]
 
-if {$mode eq "shift"} {
-    # Every port is budgeted at 40% of the shift period.
+if {$test_clocking} {
+    # Every port is budgeted at 40% of the test clock period.
     set data_inputs [all_inputs -no_clocks]
     set_input_delay {*}$core_clock -max $other_budget $data_inputs
     set_input_delay {*}$core_clock -min 0 $data_inputs

@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so.
+The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 1
      - With the divider held by the control reset, no ``ctl_clk`` edge comes while the control synchronizer is asserted. The synchronous control registers never reset, AXI4-Lite ready outputs can stay high, and the synchronizer never releases.
      - high
-     - The divider and ``ctl_phase`` are held by a copy of ``ctl_rst_n`` released on ``clk``. The control synchronizer releases two ``ctl_clk`` edges after the divider restarts. AXI4-Lite ready and valid outputs are low while it is asserted.
+     - The divider is stopped by ``ctl_rst_n`` synchronized on ``clk``. A release register on ``clk`` holds the control registers in reset on the first two ``ctl_clk`` edges after the restart, and AXI4-Lite ready and valid outputs are low from the stop until the port opens (see also 18).
      - Bench run ``ctl_reset`` (``ctl_rst_n`` alone in mid-traffic, access in the first cycle after release), and ``make xcheck`` (four-state simulation with no unknown control output after reset)
    * - 2
      - S1 checked for a free tracker entry and response slot without counting lookups in S2 to S4. With 31 entries busy, two allocating misses two cycles apart both see one free entry, and the second victim is lost. The response queue overflows the same way with ``rsp_ready`` low.
@@ -107,5 +107,35 @@ These were found after the review, by the testbench, the protocol models and the
      - low
      - ``TRACKER_DEPTH`` stays at 32, the smallest depth that meets the back-invalidation rate, and the planned size is corrected. The outline follows from this synthesis at 53%.
      - Run 001
+   * - 17
+     - A back-invalidation overtakes the delayed fill of the read that allocated its line. The core has no copy yet, acknowledges, and the entry is freed. If the fill were then kept, a later READ_UNIQUE would miss and give the line two owners. Acknowledging only after the fill instead deadlocks when the core has an EVICT and a READ of the line parked behind the same entry.
+     - high
+     - None needed in the slice. The specification already has cores acknowledge at once and use an overtaken fill once without keeping it.
+     - Message model in Murphi with delayed fills (``LATE_FILL_DROPPED`` fails with two owners)
+   * - 18
+     - ``rst_n`` or ``ctl_rst_n`` asserted alone reached the divider and the synchronous resets of a running domain at any point of the cycle. The divider could cut a ``ctl_clk`` pulse short, and control registers could be reset, kept or left metastable while lookups used them. The control domain also sampled the core reset status as it fell.
+     - high
+     - Each reset port passes a two-register synchronizer on ``clk`` for assertion as well as release. The divider stops only after a whole ``ctl_clk`` cycle, the control registers are reset only after the restart, and the core ports are gated by the synchronized reset.
+     - Extra bench run ``reset_edges`` (every output changes only on a ``clk`` edge, with each reset falling and rising mid-cycle in traffic), bench runs ``core_reset`` and ``ctl_reset``, ``make xcheck``
+   * - 19
+     - A replayed request cancelled by a victim in the pipeline could park again behind a younger request to the same line, so that request took effect first and a core kept an untracked line.
+     - high
+     - Already built. A replayed request keeps its parking entry and age until it takes effect, and younger requests to its line park behind it.
+     - Extra bench run ``replay_order``. Pipeline model in Murphi with three requests to one line (``REPARK_AT_TAIL`` fails)
+   * - 20
+     - The plan did not say whose class a tracker entry carries. Charging the displaced entry's class let a class under quota fill the tracker with another class's unsent entries, past that class's cap.
+     - medium
+     - Already in the specification. An entry carries the class of the request that displaced it, and that class's cap, unsent count and bucket apply.
+     - Extra bench run ``entry_class``
+   * - 21
+     - Reads of a class at its cap park even when they would hit, and four of them fill the parking buffer, so the request port stops for every class.
+     - high
+     - Open. Requests of the other classes run at 2.913 cycles each while one class is at its cap, against one every two cycles. The fix (hits of a capped class complete, and a per-class stop output at the request port) changes the port list and the pipeline, and is not built.
+     - Extra bench run ``capped_class``, which fails and is listed as open
+   * - 22
+     - Scan capture (``test_mode`` high, ``scan_en`` low) was in neither timing mode, so the hold of paths between the two clock domains with the divider bypassed was never checked.
+     - medium
+     - A third mode, ``capture``, with ``clk`` at 10 ns, in the constraints, the flow's hold repair and sign-off.
+     - ``signoff run`` timing in mode ``capture`` at SS and FF
 
 The reviewers found the tracker arithmetic, the same-set bypass, pin counts, macro area, outline, port budgets and the ECO's change budget consistent with the statement of work.

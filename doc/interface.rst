@@ -24,12 +24,12 @@ All ports except the control port are on ``clk``. The control port is on ``ctl_c
      - Core clock, 900 MHz (1.111 ns)
    * - ``rst_n``
      - in
-     -
-     - Core domain reset, active low, asynchronous assertion
+     - clk
+     - Core domain reset, active low, sampled on ``clk``
    * - ``ctl_rst_n``
      - in
-     -
-     - Control domain reset, active low, asynchronous assertion
+     - clk
+     - Control domain reset, active low, sampled on ``clk``
    * - ``ctl_phase``
      - out
      - clk
@@ -295,12 +295,12 @@ A write to ``QUOTA`` changes all four quotas at once. Quotas and the class map m
 Resets
 ------
 
-``rst_n`` and ``ctl_rst_n`` are independent. Each is asserted asynchronously and released through a synchronizer in its own domain.
+``rst_n`` and ``ctl_rst_n`` are independent. Each is sampled by a two-register synchronizer on ``clk``, for its assertion as well as its release, so ``clk`` must run while either is low, and each must stay low for at least four ``clk`` cycles. A reset that falls while the other domain runs therefore reaches that domain's logic only on ``clk`` edges.
 
-While ``rst_n`` is low, and for two ``clk`` cycles after it rises, the core domain is in reset: ``req_ready``, ``rsp_valid``, ``bi_valid`` and ``ack_ready`` are low, and lookups, tracker, buckets and monitor are cleared. Then an initialization walk of 256 cycles clears every tag entry and sets every set's ranks to way order, and clears the monitor's shadow sets. ``STATUS.INIT_DONE`` rises when the walk ends, and ``ack_ready`` rises with it. ``req_ready`` stays low until firmware sets ``CTRL.ENABLE``. The control registers keep their values.
+The core domain is in reset from the second rising edge of ``clk`` after ``rst_n`` falls until the second edge after it rises. ``req_ready``, ``rsp_valid``, ``bi_valid`` and ``ack_ready`` fall right after the first of these edges, so no transfer is made with logic in reset. Lookups, tracker, buckets and monitor are cleared. When the reset ends, an initialization walk of 256 cycles clears every tag entry and sets every set's ranks to way order, and clears the monitor's shadow sets. ``STATUS.INIT_DONE`` rises when the walk ends, and ``ack_ready`` rises with it. ``req_ready`` stays low until firmware sets ``CTRL.ENABLE``. The control registers keep their values.
 
 A reset of the core domain alone forgets every line that the cores hold. It is allowed only together with a flush of the cores' L2 caches and of the mesh's request and acknowledge paths, and firmware sets ``CTRL.ENABLE`` once that flush has finished. Acknowledges that still arrive for back-invalidations from before the reset are dropped and counted.
 
-While ``ctl_rst_n`` is low, ``ctl_clk`` stops and the AXI4-Lite outputs are low. The core keeps using the control values it had. Two ``ctl_clk`` cycles after the release every control register takes its reset value, and the port then accepts transfers. A transfer in progress at the reset is lost and gets no response.
+Two ``clk`` cycles after ``ctl_rst_n`` falls, ``ctl_clk`` completes the cycle in progress and stops low, and ``ctl_phase`` stays low. The AXI4-Lite outputs fall on the third or fourth ``clk`` edge after the fall, the first edge after the stop that is not a ``ctl_clk`` edge, and stay low until the port opens again. The control registers keep their values while ``ctl_clk`` is stopped, and the core goes on using them. Two ``clk`` cycles after ``ctl_rst_n`` rises, ``ctl_clk`` restarts. Every control register takes its reset value on the first two ``ctl_clk`` edges, and the port accepts transfers from the fourth edge on. A transfer in progress at the reset is lost and gets no response.
 
 In test mode the synchronizers are bypassed, and both resets come straight from their ports.

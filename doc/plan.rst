@@ -152,7 +152,7 @@ The divider is clocked from the trunk next to the root and left out of balancing
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both are held at 1, and ``clk`` runs at 10 ns.
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is asserted asynchronously and released through a two-register synchronizer in its own domain, behind ``sf_reset_sync``. Every other register has a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset. The divider and ``ctl_phase`` are held by a copy of ``ctl_rst_n`` that is released through a synchronizer on ``clk``. The control domain's own synchronizer runs on ``ctl_clk``, so it releases two ``ctl_clk`` edges after the divider restarts, and every control register sees its synchronous reset on those edges. While it is asserted the AXI4-Lite ready and valid outputs are held low. In test mode the synchronizer outputs are bypassed from the ports.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each passes a two-register synchronizer on ``clk`` (``sf_reset_sync``) for its assertion as well as its release. Every other register has a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset, and a reset asserted asynchronously would reach those resets at any point of a running domain's cycle, resetting some registers and not others. The synchronized ``ctl_rst_n`` only stops the divider, which finishes the ``ctl_clk`` cycle in progress, so ``ctl_clk`` has no short pulse. A release register on ``clk`` then holds the control registers in reset on the first two ``ctl_clk`` edges after the restart. It changes only on ``clk`` edges that are not ``ctl_clk`` edges, so every control register sees the same value. The AXI4-Lite ready and valid outputs are held low from the stop until one ``ctl_clk`` edge after the release, and ``req_ready`` and ``ack_ready`` are gated by the synchronized core reset. The synchronizers stay off the scan chains. In test mode their outputs are bypassed from the ports.
 
 Clock gates (ICGx1 with its test enable on ``scan_en``) cover the channel capture registers, the tracker entries, the monitor counters and the control registers.
 

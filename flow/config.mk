@@ -54,7 +54,11 @@ export PLACE_PINS_ARGS      = -min_distance 4 -min_distance_in_tracks
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# Standard cells take about a quarter of the area left by the macros. At a
+# density of 0.62 the placer packed them into the spine between the macro
+# rows, and detailed routing ended its first pass with 54,485 violations
+# there, so they are spread further.
+export PLACE_DENSITY         = 0.45
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -65,7 +69,9 @@ export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
 # Clock tree
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# SLVT tree buffers keep the insertion delay down. They are a few hundred
+# cells against the 25% SLVT share.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

@@ -47,7 +47,15 @@ foreach entry $::sf_sram_clock_pins {
     dict set leaves $root $found
 }
 
-# Hang each SRAM on the nearest leaf net
+# Give each SRAM its own clock buffer beside its clock pin
+# The buffer is fed from the net above the nearest leaf, so the SRAM is
+# clocked at about the leaf's delay. Hung on the leaf net itself, 80 to 116 um
+# of leaf wire put the SRAMs about 175 ps behind the registers.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+if {$buffer_master eq "NULL"} {
+    error "clock buffer BUFx12_ASAP7_75t_SL not found"
+}
+set sram_index 0
 foreach entry $::sf_sram_clock_pins {
     lassign $entry iterm root
     set box [$iterm getBBox]
@@ -60,14 +68,26 @@ foreach entry $::sf_sram_clock_pins {
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "sf: %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set parent [[$best findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        error "leaf driver [$best getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$sram_index"]
+    set net [odb::dbNet_create $block "sram_clock_$sram_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "sf: %s clocked by %s from net %s" [[$iterm getInst] getName] [$buffer getName] [$parent getName]]
+    incr sram_index
 }
+global_connect
 estimate_parasitics -placement
 
 # Read the constraints again with the tree built

@@ -6,7 +6,10 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Derate every layer by 16% in place of the platform's 25%
-# At 25% one gcell in the tracker stayed over capacity after 30 rip-up
-# passes (GRT-0116), with the layers 24% used on average.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.16
+# Derate the pin layers most
+# With a flat 16% the global route passed, but the detailed router met
+# 54,485 violations, mostly on M2 and M3 beside dense pins. The global router
+# now counts on fewer tracks there than the platform's 25%.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25

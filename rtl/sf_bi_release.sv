@@ -102,7 +102,7 @@ module sf_bi_release #(
     logic                     pick_allowed;
     logic                     pick_valid;
 
-    logic [TRACKER_DEPTH-1:0] class_member [4];
+    logic [3:0][TRACKER_DEPTH-1:0] class_member;
 
     for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_arbiter
         assign eligible[i] = queued[i] & has_token[entry_class[2*i+:2]];

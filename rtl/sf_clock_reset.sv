@@ -7,12 +7,15 @@ module sf_clock_reset (
     input  logic test_mode,
     output logic core_rst_n,
     output logic ctl_reset_n,
+    output logic ctl_open,
     output logic ctl_clk,
     output logic ctl_phase
 );
 
-    logic divider_rst_n;
+    logic ctl_run;
     logic divider_q;
+    logic [1:0] ctl_release_q;
+    logic ctl_open_q;
     logic test_mode_n;
 
     // synchronize the core reset
@@ -23,25 +26,43 @@ module sf_clock_reset (
         .sync_rst_n (core_rst_n)
     );
 
-    // release the divider on clk, since ctl_clk is stopped during the control reset
-    sf_reset_sync u_divider_reset_sync (
+    // synchronize the control reset on clk, since ctl_clk stops during it
+    sf_reset_sync u_ctl_reset_sync (
         .clk        (clk),
         .rst_n      (ctl_rst_n),
         .test_mode  (test_mode),
-        .sync_rst_n (divider_rst_n)
+        .sync_rst_n (ctl_run)
     );
 
-    // Divide clk by two. Both registers reset to 0, so ctl_phase rises one cycle ahead of the
-    // first ctl_clk edge and is never high in a cycle that no ctl_clk edge ends.
+    // Divide clk by two. A stop only holds ctl_phase low, so the ctl_clk cycle in
+    // progress always completes and ctl_phase is never high in a cycle that no ctl_clk
+    // edge ends.
     always_ff @(posedge clk) begin
-        if (!divider_rst_n) begin
-            ctl_phase <= 1'b0;
-            divider_q <= 1'b0;
-        end else begin
-            ctl_phase <= ~ctl_phase;
-            divider_q <= ctl_phase;
+        ctl_phase <= ctl_run & ~ctl_phase;
+        divider_q <= ctl_phase;
+    end
+
+    // Hold the control registers in reset for the first two ctl_clk edges after the
+    // divider restarts, so the control values stay as they were while ctl_clk is
+    // stopped. The release register moves only on clk edges that are not ctl_clk
+    // edges, so the control registers never sample it as it changes.
+    always_ff @(posedge clk) begin
+        if (!ctl_run && !ctl_phase) begin
+            ctl_release_q <= 2'b00;
+        end else if (divider_q && !ctl_phase) begin
+            ctl_release_q <= {ctl_release_q[0], 1'b1};
         end
     end
+
+    assign ctl_reset_n = test_mode ? ctl_rst_n : ctl_release_q[1];
+
+    // Open the control port on a ctl_clk edge, one edge after the release. Its outputs
+    // close as soon as the release register clears, while ctl_clk stops.
+    always_ff @(posedge ctl_clk) begin
+        ctl_open_q <= ctl_reset_n;
+    end
+
+    assign ctl_open = ctl_open_q & ctl_reset_n;
 
     // Select clk in test mode. The kit has no 2:1 multiplexer cell, so an AND-OR cell is used.
     // It has no glitch protection, which is safe because test_mode is held in each mode.
@@ -53,14 +74,6 @@ module sf_clock_reset (
         .B1 (clk),
         .B2 (test_mode),
         .Y  (ctl_clk)
-    );
-
-    // synchronize the control reset on ctl_clk
-    sf_reset_sync u_ctl_reset_sync (
-        .clk        (ctl_clk),
-        .rst_n      (ctl_rst_n),
-        .test_mode  (test_mode),
-        .sync_rst_n (ctl_reset_n)
     );
 
 endmodule

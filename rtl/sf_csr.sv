@@ -7,6 +7,7 @@ module sf_csr #(
     input  logic          core_rst_n,
     input  logic          ctl_clk,
     input  logic          ctl_reset_n,
+    input  logic          ctl_open,
     input  logic          ctl_phase,
     input  logic          scan_en,
 
@@ -270,14 +271,14 @@ module sf_csr #(
     // Hold the port outputs low in the control reset, because ctl_clk is stopped and the
     // channel state is not cleared until it restarts.
 
-    assign axi_awready = ctl_reset_n & ~aw_held & ~bvalid_q;
-    assign axi_wready = ctl_reset_n & ~w_held & ~bvalid_q;
-    assign axi_bvalid = ctl_reset_n & bvalid_q;
-    assign axi_bresp = {2{ctl_reset_n}} & bresp_q;
-    assign axi_arready = ctl_reset_n & ~ar_held & ~rvalid_q;
-    assign axi_rvalid = ctl_reset_n & rvalid_q;
-    assign axi_rdata = {32{ctl_reset_n}} & rdata_q;
-    assign axi_rresp = {2{ctl_reset_n}} & rresp_q;
+    assign axi_awready = ctl_open & ~aw_held & ~bvalid_q;
+    assign axi_wready = ctl_open & ~w_held & ~bvalid_q;
+    assign axi_bvalid = ctl_open & bvalid_q;
+    assign axi_bresp = {2{ctl_open}} & bresp_q;
+    assign axi_arready = ctl_open & ~ar_held & ~rvalid_q;
+    assign axi_rvalid = ctl_open & rvalid_q;
+    assign axi_rdata = {32{ctl_open}} & rdata_q;
+    assign axi_rresp = {2{ctl_open}} & rresp_q;
 
     // Control registers
 

@@ -87,18 +87,18 @@ module sf_issue (
 
     // Parking buffer, oldest in entry 0. A retried request keeps its entry until it
     // takes effect, so the parking order is kept when it parks again.
-    logic         park_valid [PARK];
-    logic         park_busy [PARK];
-    logic         park_ready [PARK];
-    logic         park_wait_free [PARK];
-    logic         park_wait_class [PARK];
-    logic         park_wait_leave [PARK];
-    logic [5:0]   park_entry [PARK];
-    logic [1:0]   park_class [PARK];
-    logic [35:0]  park_line [PARK];
-    logic [1:0]   park_op [PARK];
-    logic [4:0]   park_core [PARK];
-    logic [7:0]   park_id [PARK];
+    logic [PARK-1:0]       park_valid;
+    logic [PARK-1:0]       park_busy;
+    logic [PARK-1:0]       park_ready;
+    logic [PARK-1:0]       park_wait_free;
+    logic [PARK-1:0]       park_wait_class;
+    logic [PARK-1:0]       park_wait_leave;
+    logic [PARK-1:0][5:0]  park_entry;
+    logic [PARK-1:0][1:0]  park_class;
+    logic [PARK-1:0][35:0] park_line;
+    logic [PARK-1:0][1:0]  park_op;
+    logic [PARK-1:0][4:0]  park_core;
+    logic [PARK-1:0][7:0]  park_id;
 
     // pipeline registers
     logic [35:0]  s2_line;
@@ -172,11 +172,11 @@ module sf_issue (
     logic            leave;
 
     // parking buffer next state
-    logic            update_busy [PARK];
-    logic            update_ready [PARK];
-    logic            update_wait_free [PARK];
-    logic            update_wait_class [PARK];
-    logic            update_wait_leave [PARK];
+    logic [PARK-1:0] update_busy;
+    logic [PARK-1:0] update_ready;
+    logic [PARK-1:0] update_wait_free;
+    logic [PARK-1:0] update_wait_class;
+    logic [PARK-1:0] update_wait_leave;
     logic [PARK-1:0] removed_at_or_below;
     logic [PARK-1:0] valid_after_remove;
     logic [PARK-1:0] append_here;

@@ -43,7 +43,7 @@ module sf_monitor (
     logic         s4_write;
     logic         init_write;
     logic [255:0] init_word;
-    logic [255:0] read_word [4];
+    logic [3:0][255:0] read_word;
 
     // shadow macros
     assign s4_write = s4_valid & s4_commit;
@@ -138,8 +138,8 @@ module sf_monitor (
 
     // compare partial tags and form the new word
     logic [15:0]  way_valid;
-    logic [10:0]  way_ptag [16];
-    logic [3:0]   way_rank [16];
+    logic [15:0][10:0] way_ptag;
+    logic [15:0][3:0] way_rank;
     logic [15:0]  way_hit;
     logic [15:0]  way_last;
     logic         hit;
@@ -213,7 +213,7 @@ module sf_monitor (
     for (genvar k = 0; k < 4; k++) begin : g_counter
         logic        counter_clk;
         logic        count;
-        logic [15:0] value [16];
+        logic [15:0][15:0] value;
         logic [15:0] selected;
         logic [15:0] incremented;
         logic        saturated;

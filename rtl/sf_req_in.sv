@@ -31,7 +31,7 @@ module sf_req_in (
 
     logic             port_valid;
     logic [WIDTH-1:0] port_request;
-    logic [WIDTH-1:0] queue_request [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] queue_request;
     logic [2:0]       queue_count;
     logic             ready_q;
 

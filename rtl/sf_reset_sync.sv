@@ -10,15 +10,12 @@ module sf_reset_sync (
     logic first_stage;
     logic second_stage;
 
-    // assert at once, release after two edges
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            first_stage <= 1'b0;
-            second_stage <= 1'b0;
-        end else begin
-            first_stage <= 1'b1;
-            second_stage <= first_stage;
-        end
+    // Sample both edges of the reset. An asynchronous assertion would reach the
+    // synchronous resets of a running domain at any time and leave some registers
+    // reset and others not.
+    always_ff @(posedge clk) begin
+        first_stage <= rst_n;
+        second_stage <= first_stage;
     end
 
     // bypass in test mode so that the reset port controls every register

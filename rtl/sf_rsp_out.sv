@@ -29,7 +29,7 @@ module sf_rsp_out (
     localparam int DEPTH = 4;
     localparam logic [2:0] SLOTS = 3'd5;
 
-    logic [WIDTH-1:0] queue_response [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] queue_response;
     logic [2:0]       queue_count;
     logic [2:0]       slots_used;
 

@@ -66,7 +66,12 @@ module sf_slice #(
     // clocks and resets
     logic          core_rst_n;
     logic          ctl_reset_n;
+    logic          ctl_open;
     logic          ctl_clk;
+    logic          queue_ready;
+    logic          tracker_ack_ready;
+    logic          response_valid;
+    logic          release_valid;
 
     // control values
     logic [63:0]   class_map;
@@ -103,7 +108,7 @@ module sf_slice #(
     logic [1:0]    mem_ce;
     logic [1:0]    mem_we;
     logic [15:0]   mem_addr;
-    logic [63:0]   rank_rdata [2];
+    logic [1:0][63:0] rank_rdata;
     logic [63:0]   rank_wdata;
 
     // pipeline
@@ -177,6 +182,14 @@ module sf_slice #(
     logic [5:0]    mon_s1_index;
     logic [10:0]   mon_s1_ptag;
 
+    // Close the core ports as the core reset takes effect. Their registered
+    // handshakes would otherwise stay high for one more cycle, and a transfer in
+    // that cycle would be lost in the reset.
+    assign req_ready = queue_ready & core_rst_n;
+    assign ack_ready = tracker_ack_ready & core_rst_n;
+    assign rsp_valid = response_valid & core_rst_n;
+    assign bi_valid = release_valid & core_rst_n;
+
     // scan chains are stitched after placement
     assign scan_out = 8'b0;
 
@@ -187,6 +200,7 @@ module sf_slice #(
         .test_mode   (test_mode),
         .core_rst_n  (core_rst_n),
         .ctl_reset_n (ctl_reset_n),
+        .ctl_open    (ctl_open),
         .ctl_clk     (ctl_clk),
         .ctl_phase   (ctl_phase)
     );
@@ -198,6 +212,7 @@ module sf_slice #(
         .core_rst_n   (core_rst_n),
         .ctl_clk      (ctl_clk),
         .ctl_reset_n  (ctl_reset_n),
+        .ctl_open     (ctl_open),
         .ctl_phase    (ctl_phase),
         .scan_en      (scan_en),
         .axi_awvalid  (axi_awvalid),
@@ -236,7 +251,7 @@ module sf_slice #(
         .clk        (clk),
         .rst_n      (core_rst_n),
         .req_valid  (req_valid),
-        .req_ready  (req_ready),
+        .req_ready  (queue_ready),
         .req_addr   (req_addr),
         .req_op     (req_op),
         .req_core   (req_core),
@@ -417,7 +432,7 @@ module sf_slice #(
         .ack_valid        (ack_valid),
         .ack_id           (ack_id),
         .ack_core         (ack_core),
-        .ack_ready        (ack_ready),
+        .ack_ready        (tracker_ack_ready),
         .init_done        (init_done),
         .used             (tracker_used),
         .ack_drop         (ack_drop),
@@ -439,7 +454,7 @@ module sf_slice #(
         .clk          (clk),
         .rst_n        (core_rst_n),
         .bucket_cfg   (bucket_cfg),
-        .bi_valid     (bi_valid),
+        .bi_valid     (release_valid),
         .bi_ready     (bi_ready),
         .bi_addr      (bi_addr),
         .bi_sharers   (bi_sharers),
@@ -468,7 +483,7 @@ module sf_slice #(
         .s4_sharers      (s4_sharers),
         .s4_core         (s4_core),
         .s4_id           (s4_id),
-        .rsp_valid       (rsp_valid),
+        .rsp_valid       (response_valid),
         .rsp_ready       (rsp_ready),
         .rsp_hit         (rsp_hit),
         .rsp_sharers     (rsp_sharers),

@@ -50,7 +50,7 @@ module sf_tag_channel (
     logic [63:0]  write_entry [4];
     logic [63:0]  read_entry [4];
     logic [63:0]  lookup_entry [4];
-    logic [63:0]  captured_entry [4];
+    logic [3:0][63:0] captured_entry;
     logic         capture_clk;
     logic         capture_enable;
 
@@ -61,6 +61,7 @@ module sf_tag_channel (
     logic [3:0]   entry_parity;
 
     logic [63:0]  hit_entry;
+    logic [63:0]  victim_entry;
     logic [63:0]  updated_entry;
     logic [63:0]  updated_entry_q;
     logic [31:0]  requester;
@@ -221,12 +222,13 @@ module sf_tag_channel (
 
     // read out the displaced entry
     always_comb begin
-        victim_tag = '0;
-        victim_sharers = '0;
+        victim_entry = '0;
         for (int i = 0; i < 4; i++) begin
-            victim_tag = victim_tag | (captured_entry[i][26:0] & {27{s4_victim_way[i]}});
-            victim_sharers = victim_sharers | (captured_entry[i][58:27] & {32{s4_victim_way[i]}});
+            victim_entry = victim_entry | (captured_entry[i] & {64{s4_victim_way[i]}});
         end
     end
+
+    assign victim_tag = victim_entry[26:0];
+    assign victim_sharers = victim_entry[58:27];
 
 endmodule

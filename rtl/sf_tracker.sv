@@ -59,8 +59,8 @@ module sf_tracker #(
     logic [TRACKER_DEPTH-1:0] valid;
     logic [TRACKER_DEPTH-1:0] picked;
     logic [TRACKER_DEPTH-1:0] generation;
-    logic [35:0]              line       [TRACKER_DEPTH];
-    logic [31:0]              sharers    [TRACKER_DEPTH];
+    logic [TRACKER_DEPTH-1:0][35:0] line;
+    logic [TRACKER_DEPTH-1:0][31:0] sharers;
 
     logic [TRACKER_DEPTH-1:0] line_match;
     logic [TRACKER_DEPTH-1:0] free;
@@ -224,8 +224,8 @@ module sf_tracker #(
     logic [6:0] committed;
     logic [6:0] committed_next;
     logic [6:0] used_next;
-    logic [3:0] cap_count      [4];
-    logic [3:0] cap_next       [4];
+    logic [3:0][3:0] cap_count;
+    logic [3:0][3:0] cap_next;
     logic [3:0] rsv_ok_next;
 
     assign freed_now = |ack_last;

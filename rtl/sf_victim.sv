@@ -47,16 +47,16 @@ module sf_victim (
 
     logic [63:0]  lookup_rank;
     logic [63:0]  rank_q;
-    logic [15:0]  older_q [16];
+    logic [15:0][15:0] older_q;
     logic [15:0]  oldest_q;
     logic [15:0]  older_next [16];
     logic [15:0]  oldest_next;
 
     logic [15:0]  way_hit;
     logic [15:0]  way_valid;
-    logic [3:0]   way_class [16];
+    logic [15:0][3:0] way_class;
     logic [2:0]   channel_count [4][4];
-    logic [4:0]   class_total [4];
+    logic [3:0][4:0] class_total;
     logic [3:0]   over_quota;
     logic [3:0]   under_quota;
     logic [3:0]   requester_class;
@@ -215,11 +215,11 @@ module sf_victim (
 
     // make the touched way most recent and age the ways that were more recent
     always_comb begin
+        rank_increment = '0;
+        for (int v = 0; v < 16; v++) begin
+            rank_increment = rank_increment | (older_q[v] & {16{s4_touch[v]}});
+        end
         for (int w = 0; w < 16; w++) begin
-            rank_increment[w] = 1'b0;
-            for (int v = 0; v < 16; v++) begin
-                rank_increment[w] = rank_increment[w] | (s4_touch[v] & older_q[v][w]);
-            end
             if (s4_touch[w]) begin
                 updated_rank[4*w +: 4] = 4'd0;
             end else begin

@@ -14,6 +14,15 @@ synth = "build/flow/results/asap7/sf_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sf_slice/base/$stage.odb"
 gds = "build/flow/results/asap7/sf_slice/base/6_final.gds"
 
+# Directed runs for the second reading of the plan. The run capped_class
+# fails on the design as built and is left out here, so that the mutant runs
+# start from passing benches. It runs with make review and is listed in
+# tb/pending.
+[[extra_bench]]
+top = "sf_review_tb"
+files = ["tb/sf_tb_model.sv", "tb/sf_review_tb.sv"]
+plusargs = ["+test=reset_edges", "+test=replay_order", "+test=entry_class"]
+
 # Own behavioural models with plain overwrite
 [[macro]]
 name = "fakeram_256x128"
@@ -37,6 +46,26 @@ name = "shift"
 sdc = ["constraints/sf_slice.sdc"]
 vars = { SF_MODE = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sf_slice.sdc"]
+vars = { SF_MODE = "capture" }
+
+# Scan capture at the shift rate
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,12 +82,12 @@ reason = "bi_id[5:0] is the tracker index, and TRACKER_DEPTH = 32 leaves bit 5 a
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-register synchronizer in the domain that it resets; ctl_rst_n has one on clk for the divider and one on ctl_clk"
+reason = "each reset port is sampled on both edges by a two-register synchronizer on clk; ctl_clk is divided from clk and stops during the control reset, so its registers are released from clk as well"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so each reset port reaches the synchronous reset logic of its registers directly, and the scan multiplexers bypass that logic during shift"
 
 # Supply bumps

@@ -1010,7 +1010,7 @@ module sf_slice_tb;
 
         // check that outputs are low in reset and change only on ctl_clk edges
         if (ctl_in_reset || !ctl_rst_n) begin
-            if (ctl_checks_armed && cycle > ctl_reset_cycle + 1 && outputs != 0)
+            if (ctl_checks_armed && cycle > ctl_reset_cycle + 4 && outputs != 0)
                 fail("AXI4-Lite outputs not low while the control domain is in reset");
             prev_axi_valid = 0;
             b_waiting = 0;
@@ -1345,7 +1345,7 @@ module sf_slice_tb;
         logic reset_settled;
 
         // check the core domain in reset and initialization
-        reset_settled = core_phase == CORE_RESET && cycle >= core_reset_cycle + 2;
+        reset_settled = core_phase == CORE_RESET && cycle >= core_reset_cycle + 3;
         if (core_phase == CORE_RESET && rst_n && cycle > core_release_cycle) core_phase = CORE_WAKE;
         if (reset_settled || core_phase == CORE_WAKE) begin
             if (req_ready && !(core_phase == CORE_WAKE && ack_ready))
@@ -1370,7 +1370,7 @@ module sf_slice_tb;
 
         // check ctl_phase
         if (!ctl_rst_n) begin
-            if (ctl_checks_armed && cycle > ctl_reset_cycle + 1 && ctl_phase)
+            if (ctl_checks_armed && cycle > ctl_reset_cycle + 4 && ctl_phase)
                 fail("ctl_phase high while ctl_rst_n is low");
         end else if (ctl_running) begin
             if (ctl_phase == last_ctl_phase) fail("ctl_phase did not alternate");

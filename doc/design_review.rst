@@ -121,7 +121,7 @@ These were found after the review, by the testbench, the protocol models and the
      - A replayed request cancelled by a victim in the pipeline could park again behind a younger request to the same line, so that request took effect first and a core kept an untracked line.
      - high
      - Already built. A replayed request keeps its parking entry and age until it takes effect, and younger requests to its line park behind it.
-     - Extra bench run ``replay_order``. Pipeline model in Murphi with three requests to one line (``REPARK_AT_TAIL`` fails)
+     - Extra bench run ``replay_order``. Pipeline model in Murphi with three requests to one line (the variant without ``REPLAY_KEEPS_SLOT`` fails). The model itself had let a cancelled replay park at the tail, and was corrected
    * - 20
      - The plan did not say whose class a tracker entry carries. Charging the displaced entry's class let a class under quota fill the tracker with another class's unsent entries, past that class's cap.
      - medium

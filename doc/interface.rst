@@ -172,7 +172,7 @@ A request is parked, and takes effect later, when at its lookup:
 * an older parked request has the same line, or
 * it is a READ_SHARED or READ_UNIQUE and no tracker entry can be reserved for it, because its class already has eight tracker entries whose back-invalidation has not been sent, or because every entry is in use or reserved (both counts include lookups in flight that may still allocate).
 
-A read reserves its tracker entry before its lookup shows whether it needs one, so the last reason can park a read that turns out to hit or to find an invalid way. A parked request takes effect after the tracker entry it waits for is freed, or once an entry can be reserved for its class. Parked requests are replayed oldest first. Requests to one line therefore take effect in the order of acceptance. Requests to different lines may be answered out of request order, and ``rsp_id`` identifies them. Up to four requests can be parked. When the parking buffer is full the request port stops accepting.
+A read reserves its tracker entry before its lookup shows whether it needs one, so the last reason can park a read that turns out to hit or to find an invalid way. A parked request takes effect after the tracker entry it waits for is freed, or once an entry can be reserved for its class. Parked requests are replayed oldest first. A replayed request that must park again keeps its place and age, and a younger request to its line parks behind it. Requests to one line therefore take effect in the order of acceptance. Requests to different lines may be answered out of request order, and ``rsp_id`` identifies them. Up to four requests can be parked. When the parking buffer is full the request port stops accepting.
 
 A lookup that follows another one to the same set sees that lookup's result. No order rule depends on timing beyond the rules above.
 

@@ -36,16 +36,23 @@ The figures below are from one run of each target on the development machine, fo
      - no error
    * - ``pipeline``
      - two requesters, two sets in two banks (three lines in set 0, one in set 1), two ways, tracker of two entries, class cap 1, parking buffer of two, response queue of two, with the progress property
-     - 5,798,448
-     - 114 s
+     - 7,500,960
+     - 162 s
      - no error
    * - ``pipeline-full-set``
      - as above with four lines in set 0, a tracker of one entry and a parking buffer of one
-     - 5,406,232
-     - 101 s
+     - 6,008,344
+     - 121 s
+     - no error
+   * - ``pipeline-same-line``
+     - four requesters (two per core), three lines in set 0 and none in set 1, two ways, tracker of one entry, parking buffer of three, request queue of one, starting with line 0 under back-invalidation, at most five requests, no progress property
+     - 20,907,235
+     - 123 s
      - no error
 
 The message model with acknowledge copies and the progress property together did not finish in 300 s (about 16 million states, with the progress check proving about 5,000 states a second), so the progress property is checked without copies. The pipeline model with four lines in set 0, a tracker of two entries and a parking buffer of one did not finish in 300 s either (about 40 million states explored by then). With four lines in set 0, a tracker of one entry and a parking buffer of two it finished in 214 s (11,812,280 states, no error), too close to the limit for ``make model``. That size is therefore split into the two pipeline runs above.
+
+Three requests to one line from two cores need four requesters and a parking buffer of three. With those, the pipeline model from an empty slice explored more than 64 million states in 300 s, and still more than 51 million with a limit of six requests, without finishing. The ``pipeline-same-line`` run therefore starts where line 0 has just been displaced by line 2 (lines 1 and 2 in set 0, line 0 in the tracker with its back-invalidation unsent) and accepts five requests, which is the fewest that can park three requests to line 0, allocate it again, make it the least recent way and displace it once more. Its safety search ends after about 130 s, but the progress property could not be proved in the time (about 1,500 states a second once the search had ended), so the run leaves it out. The run instead starts again from its first state once the five requests are answered and the tracker is empty, and a state from which every rule leads back to itself counts as a deadlock (``--deadlock-detection stuttering``). A request that waits for a wake-up that never comes is caught that way, because every other activity stops once the requests are used up. A request that replays and parks again forever is not.
 
 Message model
 -------------
@@ -63,6 +70,10 @@ The model checks these properties:
 * A response reaches a core that is waiting for it, and a back-invalidation is never sent to a core while an older one to that core is still in flight.
 * No state is stuck, and without acknowledge copies a quiet state can always be reached.
 
+Every core has at most one request outstanding. The model therefore never holds an EVICT and a READ of one line from the same core at once. The pipeline model allows two requests per core (``pipeline-same-line`` reaches an EVICT and a READ_SHARED of one line from core 1 both parked), but it has no back-invalidation or fill messages.
+
+A fill that a back-invalidation overtakes is reached. Core 0 reads line L, and its response waits in the queue to the home. Core 1 reads another line, which displaces L. The back-invalidation reaches core 0, which acknowledges at once, and the entry is freed. Only then does the home fill core 0. Two reachability checks were run once (an assertion in the home's fill step that this never happens, removed afterwards). For a READ_SHARED fill the verifier violated it after 1,611 states, and for a READ_UNIQUE fill after 3,558 states. With the core dropping such a fill, the ``messages`` and ``messages-progress`` runs find no second owner of a line, no stuck state and no state from which the slice cannot become quiet. The model drops the fill without using it, because data is not modelled.
+
 It leaves out QUERY (it changes nothing), parity errors and the broadcast response, the class cap (eight entries against a tracker of one), token bucket timing (a back-invalidation may be sent at any time), the core and control resets, and the pipeline timing, which the second model covers.
 
 Pipeline model
@@ -72,7 +83,7 @@ Pipeline model
 
 S1 takes a woken parked request or the head of the request queue, at most every other cycle. It parks a request whose line is held by a tracker entry or is the victim of the lookup in S4, or whose line matches an older parked request. It also parks a READ_SHARED for which no tracker entry can be reserved, because its class is at its cap or because every entry is in use or reserved. It holds a lookup whose read would meet the S4 write to the same bank, and one for which no response slot or parking slot is free. A lookup in S2 whose line is the victim of the lookup in S4 is cancelled, returns its reservations and is parked. Otherwise a lookup in S2 of the same set as S4 takes the S4 word. The set word holds both ways (valid, line, two sharer bits) and the recency of the two ways.
 
-Each parked request records what it waits for. A request parked on a line is woken when the tracker entry that holds the line is freed. For the victim of the lookup in S4, that is the entry the victim takes on the same edge. A request parked for a reservation is woken once an entry can be reserved for its class, and one parked behind an older request to its line is woken once no older parked request has that line. The oldest woken request replays. When it meets a reason to park again, it stays in its slot with the new reason and keeps its age.
+Each parked request records what it waits for. A request parked on a line is woken when the tracker entry that holds the line is freed. For the victim of the lookup in S4, that is the entry the victim takes on the same edge. A request parked for a reservation is woken once an entry can be reserved for its class, and one parked behind an older request to its line is woken once no older parked request has that line. The oldest woken request replays. It keeps its slot, and so its age, until it takes effect in S4. When it meets a reason to park again in S1, or is cancelled in S2, it stays in that slot with the new reason. A request to the same line that reaches S1 while the replay is in flight finds the slot and parks behind it. Nothing in the model limits replays to one in flight at a time.
 
 The model checks these properties:
 
@@ -84,7 +95,9 @@ The model checks these properties:
 * Requests to one line take effect in acceptance order, and the parking buffer never overflows.
 * No state is stuck, and a quiet state can always be reached, so no parked request waits for a wake-up that never comes.
 
-It leaves out the monitor macros and their bypass, parity, quotas (two ways leave only least-recent choice), READ_UNIQUE and QUERY (they take the same pipeline path as READ_SHARED and EVICT), the generation bit and acknowledge contents, and token bucket timing. The class cap is 1 rather than 8, the tracker has one or two entries rather than 32, the request queue holds two rather than four, and the parking buffer holds two (one in the ``pipeline-full-set`` run) rather than four. At most two requests are outstanding at a time, so a third request cannot meet a full parking buffer while a lookup in flight is cancelled, and at most two parked requests compete for a replay.
+It leaves out the monitor macros and their bypass, parity, quotas (two ways leave only least-recent choice), READ_UNIQUE and QUERY (they take the same pipeline path as READ_SHARED and EVICT), the generation bit and acknowledge contents, and token bucket timing. The class cap is 1 rather than 8, the tracker has one or two entries rather than 32, the request queue holds two rather than four, and the parking buffer holds two (one in the ``pipeline-full-set`` run) rather than four. In the first two pipeline runs at most two requests are outstanding at a time, so a third request cannot meet a full parking buffer while a lookup in flight is cancelled, and at most two parked requests compete for a replay. The ``pipeline-same-line`` run has four requesters and a parking buffer of three, but it leaves out set 1 and bank 1, the progress property, traffic before its fixed first state and runs of more than five requests.
+
+A reachability check was run once on the ``pipeline-same-line`` configuration. It added an assertion that an EVICT replay is never cancelled while a READ_SHARED of the same core and line is parked behind it, and the verifier violated it after 3,168,805 states. The trace is the cancelled replay of the testbench table below at model size (core 0 reads line 0, core 1 evicts and then reads line 0, core 0's read replays and allocates line 0, core 0 hits on line 2 and then reads line 1, which displaces line 0 two cycles before core 1's EVICT replays). The assertion is not part of the model.
 
 Broken variants
 ---------------
@@ -122,8 +135,13 @@ Each model has constants that switch off one rule. ``make model-faults`` copies 
    * - ``WAKE_ON_RESERVATION`` (pipeline)
      - a request parked for a reservation is woken only when a back-invalidation of its own class is sent
      - progress property violated, because a read parked on a full tracker never replays
+   * - ``REPLAY_KEEPS_SLOT`` (pipeline, ``pipeline-same-line`` configuration)
+     - a replay cancelled in S2 leaves its slot and parks again at the tail of the buffer
+     - requests to one line took effect out of acceptance order
 
-``VICTIM_CANCEL`` passes with a tracker of one entry, because the reservation then keeps a second READ_SHARED out of the pipeline, so that variant runs on the two-entry configuration. ``TRACKER_RESERVATION`` needs two evictions from one set in flight, which only four lines in set 0 allow. A progress failure is reported only after the whole state space has been explored, so ``WAKE_ON_RESERVATION`` takes about as long as the passing run (6,227,768 states in 136 s).
+``VICTIM_CANCEL`` passes with a tracker of one entry, because the reservation then keeps a second READ_SHARED out of the pipeline, so that variant runs on the two-entry configuration. ``TRACKER_RESERVATION`` needs two evictions from one set in flight, which only four lines in set 0 allow. A progress failure is reported only after the whole state space has been explored, so ``WAKE_ON_RESERVATION`` takes about as long as the passing run (7,993,496 states in 189 s).
+
+``REPLAY_KEEPS_SLOT`` stopped after 3,478,755 states (16 s). With four threads the count and the trace change from run to run. In the trace of that run, core 0 reads line 0 and then evicts it, and both requests park on line 0's entry. The read replays and allocates line 0, displacing line 1, and core 0 sends a second EVICT of line 0, which parks behind the first. Core 1 hits on line 2 and then reads line 1, which displaces line 0, and the first EVICT replays two cycles later and is cancelled. At the tail it is younger than the second EVICT, which then takes effect first. A second check on the same variant, with the order assertion replaced by one that fires only when a READ_SHARED takes effect ahead of an older EVICT from its own core and line, was violated after 10,792,173 states. That is the case in which the core keeps a copy that the directory no longer lists.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -150,6 +168,8 @@ Each trace is given as a stimulus for the slice-level testbench. Lines A, B, C a
      - Fill the set with Y least recent. Send READ_SHARED Z (miss, displaces Y) and in the next cycle READ_SHARED Y from another core. The second lookup must be cancelled and parked, its response must come after all of Y's acknowledges, and it must miss and allocate Y again. ``bi_addr`` = Y must leave exactly once.
    * - Tracker one short of full
      - Hold acknowledges so that ``TRACKER_DEPTH`` - 1 entries are in use. Send two READ_SHARED misses to two full sets (or two lines of one full set) in consecutive cycles, then an EVICT of a third line that is valid. The second read must be parked until an entry is freed, the EVICT must be answered before it, and both victims must appear on ``bi_``.
+   * - Cancelled replay
+     - Map core 0 and core 2 to different classes, set the quota of core 2's class to 0 and the others to 16, and fill the set with ways of core 0's class. Hold the acknowledges of a back-invalidation of X. Core 2 sends READ_SHARED X, then core 1 sends EVICT X and READ_SHARED X, and all three are parked. After X's entry is freed, core 2's read replays and allocates X. Core 0, whose class is under its quota, sends READ_SHARED Y of the same set so that its lookup issues two cycles after that replay and displaces X. The EVICT replays two cycles after Y and must be cancelled. Once X's new entry is freed, the EVICT must be answered before core 1's read, which must miss and leave X listed with core 1 as its only sharer (a later READ_UNIQUE X from another core must show core 1 in ``rsp_sharers``).
    * - Read parked on a full tracker
      - Map core 0 to class 0 and core 1 to class 1, with an ``INTERVAL`` of 0 for class 1. Core 0 reads X, in a set that the later misses do not use. Hold every acknowledge. Core 1 sends READ_SHARED misses to full sets until every tracker entry is in use with its back-invalidation sent. Core 0 then sends READ_SHARED X. It must be parked, although it hits, and it must get no response while the tracker is full. When core 1 acknowledges one back-invalidation, the read must replay and be answered as a hit, although class 0 never sends a back-invalidation. The ``WAKE_ON_RESERVATION`` variant gave this trace at model size, where one sent entry of class 1 and the reservation of a class 1 read in flight filled the tracker of two, and the read of core 0 then waited forever.
 
@@ -158,7 +178,8 @@ Decisions not stated in the specification
 
 The models depend on the following rules, which the specification should state. Each was chosen to close a trace above or to fix a point that the specification leaves open.
 
-* A lookup that must park while the parking buffer is full is held in S1. A lookup issues from the request queue only while the parking buffer has a free slot. Only the younger of two lookups in flight can be cancelled, and a replay leaves the buffer when it issues, so one free slot at issue is enough.
+* A lookup that must park while the parking buffer is full is held in S1. A lookup issues from the request queue only while the parking buffer has a free slot. Only the younger of two lookups in flight can be cancelled, and a replay keeps its own slot, so one free slot at issue is enough.
+* A replay keeps its parking slot and its age until it takes effect. A replay that is cancelled returns to that slot, and a request to the same line that reaches S1 while the replay is in flight parks behind it. Without this rule a cancelled EVICT can take effect after a younger READ of its line from the same core.
 * Parking in S1 uses that cycle's issue slot, and so does a woken replay that parks again.
 * A request with more than one reason to park waits for the first of these: the tracker entry that holds its line or that the victim in S4 takes, an older parked request to its line, a reservation. After it is woken, S1 checks every reason again.
 * A request parked behind an older parked request to its line is woken once no older parked request has that line. The specification gives no wake-up for this reason.

@@ -7,9 +7,9 @@ LIMIT := 300
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off
 CFLAGS := -std=c11 -O2 -mcx16
 
-RUNS := messages messages-progress pipeline pipeline-full-set
+RUNS := messages messages-progress pipeline pipeline-full-set pipeline-same-line
 MESSAGES_FAULTS := GENERATION_CHECK LATE_FILL_DROPPED ACK_BEFORE_SECOND_REUSE
-PIPELINE_FAULTS := SAME_SET_BYPASS BANK_HOLD VICTIM_CANCEL TRACKER_RESERVATION WAKE_ON_RESERVATION
+PIPELINE_FAULTS := SAME_SET_BYPASS BANK_HOLD VICTIM_CANCEL TRACKER_RESERVATION WAKE_ON_RESERVATION REPLAY_KEEPS_SLOT
 FAULTS := $(addprefix messages-,$(MESSAGES_FAULTS)) $(addprefix pipeline-,$(PIPELINE_FAULTS))
 
 .PHONY: model model-faults $(addprefix model-,$(RUNS)) $(addprefix fault-,$(FAULTS))
@@ -35,6 +35,24 @@ FULL_SET := sed -e 's/^  LINES : 4;/  LINES : 5;/' -e 's/^  DEPTH : 2;/  DEPTH :
 model-pipeline-full-set: SOURCE = $(FULL_SET)
 model-pipeline-full-set: CHECK = awk '/^  LINES : 5;/ { lines = 1 } /^  DEPTH : 1;/ { depth = 1 } /^  PARK_SLOTS : 1;/ { park = 1 } END { exit !(lines && depth && park) }'
 
+# Three requests to one line from two cores need four requesters and three parking
+# slots. That size only fits the time when the run starts with line 0 under
+# back-invalidation, ends after five requests and has no progress property, so a
+# state in which nothing can change counts as a deadlock instead.
+SAME_LINE := sed -e '/^liveness/,/;$$/d' \
+	-e 's/^  REQUESTS : 2;/  REQUESTS : 4;/' \
+	-e 's/^  LINES : 4;/  LINES : 3;/' \
+	-e 's/^  BANK1_LINES : 1;/  BANK1_LINES : 0;/' \
+	-e 's/^  DEPTH : 2;/  DEPTH : 1;/' \
+	-e 's/^  PARK_SLOTS : 2;/  PARK_SLOTS : 3;/' \
+	-e 's/^  QUEUE_SLOTS : 2;/  QUEUE_SLOTS : 1;/' \
+	-e 's/^  REQUEST_LIMIT : 0;/  REQUEST_LIMIT : 5;/' \
+	-e 's/^  START_DISPLACED : false;/  START_DISPLACED : true;/' pipeline.m
+SAME_LINE_SETTINGS := REQUESTS : 4|LINES : 3|BANK1_LINES : 0|DEPTH : 1|PARK_SLOTS : 3|QUEUE_SLOTS : 1|REQUEST_LIMIT : 5|START_DISPLACED : true
+model-pipeline-same-line: SOURCE = $(SAME_LINE)
+model-pipeline-same-line: CHECK = awk '/^  ($(SAME_LINE_SETTINGS));/ { found++ } /^liveness/ { live = 1 } END { exit !(found == 8 && !live) }'
+model-pipeline-same-line fault-pipeline-REPLAY_KEEPS_SLOT: RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuttering --colour off
+
 # Run one model, which must finish within the limit with no error
 $(addprefix model-,$(RUNS)): model-%: messages.m pipeline.m | $(BUILD)
 	@echo "model $*: generating and compiling"
@@ -54,6 +72,7 @@ $(addprefix model-,$(RUNS)): model-%: messages.m pipeline.m | $(BUILD)
 
 # Run one broken variant, which must stop on an error within the limit
 fault-pipeline-TRACKER_RESERVATION: SOURCE = $(FULL_SET)
+fault-pipeline-REPLAY_KEEPS_SLOT: SOURCE = $(SAME_LINE)
 $(addprefix fault-,$(FAULTS)): SOURCE ?= cat $(firstword $(subst -, ,$*)).m
 
 $(addprefix fault-,$(FAULTS)): fault-%: messages.m pipeline.m | $(BUILD)

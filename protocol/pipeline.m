@@ -3,6 +3,7 @@
 const
   REQUESTS : 2;
   LINES : 4;
+  BANK1_LINES : 1;
   WAYS : 2;
   DEPTH : 2;
   CLASS_CAP : 1;
@@ -10,12 +11,19 @@ const
   QUEUE_SLOTS : 2;
   RESPONSE_SLOTS : 2;
 
+  -- Requests accepted in one run, 0 for no limit
+  REQUEST_LIMIT : 0;
+
+  -- Start with line 0 displaced by line 2 and still under back-invalidation
+  START_DISPLACED : false;
+
   -- Set to false by make model-faults to show that each rule is needed
   SAME_SET_BYPASS : true;
   BANK_HOLD : true;
   VICTIM_CANCEL : true;
   TRACKER_RESERVATION : true;
   WAKE_ON_RESERVATION : true;
+  REPLAY_KEEPS_SLOT : true;
 
 type
   id_t : 0..REQUESTS-1;
@@ -81,12 +89,13 @@ var
   response_count : 0..RESPONSE_SLOTS;
   response_reserved : 0..RESPONSE_SLOTS;
   held : array [line_t] of boolean;
+  requests_left : 0..REQUEST_LIMIT;
 
--- Address map: the last line is set 1 in bank 1, the others share set 0 in bank 0
+-- Address map: the last BANK1_LINES lines are set 1 in bank 1, the others share set 0 in bank 0
 
 function set_of(line : line_t) : set_t;
 begin
-  return line = LINES - 1 ? 1 : 0;
+  return line >= LINES - BANK1_LINES ? 1 : 0;
 end;
 
 function core_of(id : id_t) : core_t;
@@ -166,7 +175,8 @@ begin
 end;
 
 -- Only the younger of two lookups in flight can be cancelled, and a replay
--- frees its own slot, so a free slot at issue from the queue is enough.
+-- keeps its own slot until it takes effect, so a free slot at issue from the
+-- queue is enough.
 function parking_room(id : id_t) : boolean;
 begin
   return request[id].phase = PARKED | parked_count < PARK_SLOTS;
@@ -200,6 +210,18 @@ begin
   undefine queue[queue_count];
 end;
 
+function in_parking(id : id_t) : boolean;
+begin
+  return exists s : 0..PARK_SLOTS-1 do s < parked_count & parked[s] = id end;
+end;
+
+procedure clear_wait(id : id_t);
+begin
+  undefine request[id].wait;
+  undefine request[id].entry;
+  undefine request[id].woken;
+end;
+
 procedure drop_from_parking(id : id_t);
 var found : boolean;
 begin
@@ -215,9 +237,6 @@ begin
   assert found "replayed request missing from the parking buffer";
   parked_count := parked_count - 1;
   undefine parked[parked_count];
-  undefine request[id].wait;
-  undefine request[id].entry;
-  undefine request[id].woken;
 end;
 
 procedure park(id : id_t);
@@ -300,7 +319,7 @@ end;
 
 -- Initial state
 
-startstate
+procedure initialize();
 begin
   for s : set_t do
     for w : way_t do
@@ -338,15 +357,50 @@ begin
   for l : line_t do
     held[l] := false;
   end;
+  requests_left := REQUEST_LIMIT;
+
+  -- Set up the state after core 0 reads lines 1, 0 and 1 and core 1 reads line 2
+  if START_DISPLACED then
+    assert set_of(0) = 0 & set_of(2) = 0 "starting state needs lines 0 to 2 in set 0";
+    tags[0].way[0].valid := true;
+    tags[0].way[0].line := 1;
+    tags[0].way[0].sharers[0] := true;
+    tags[0].way[0].sharers[1] := false;
+    tags[0].way[1].valid := true;
+    tags[0].way[1].line := 2;
+    tags[0].way[1].sharers[0] := false;
+    tags[0].way[1].sharers[1] := true;
+    tags[0].lru := 0;
+    tracker[0].valid := true;
+    tracker[0].sent := false;
+    tracker[0].line := 0;
+    tracker[0].class := 1;
+    for l : 0..2 do
+      held[l] := true;
+    end;
+  end;
+end;
+
+startstate
+begin
+  initialize();
+end;
+
+function quiet() : boolean;
+begin
+  return accepted_count = 0 & response_count = 0 & entries_used() = 0;
 end;
 
 -- Requesters
 
 ruleset r : id_t; op : op_t; l : line_t do
   rule "request accepted"
-    request[r].phase = IDLE & queue_count < QUEUE_SLOTS
+    request[r].phase = IDLE & queue_count < QUEUE_SLOTS & (REQUEST_LIMIT = 0 | requests_left > 0)
   ==>
   begin
+    if REQUEST_LIMIT > 0 then
+      requests_left := requests_left - 1;
+    end;
     request[r].phase := QUEUED;
     request[r].op := op;
     request[r].line := l;
@@ -355,6 +409,15 @@ ruleset r : id_t; op : op_t; l : line_t do
     accepted[accepted_count] := r;
     accepted_count := accepted_count + 1;
   end;
+end;
+
+-- Start a limited run again at its end, so that its last quiet state does not
+-- count as a deadlock
+rule "limited run starts again"
+  REQUEST_LIMIT > 0 & requests_left = 0 & quiet()
+==>
+begin
+  initialize();
 end;
 
 rule "response leaves the port"
@@ -503,8 +566,10 @@ function oldest_woken() : 0..PARK_SLOTS;
 begin
   for s : 0..PARK_SLOTS-1 do
     if s < parked_count then
-      if woken(parked[s]) then
-        return s;
+      if request[parked[s]].phase = PARKED then
+        if woken(parked[s]) then
+          return s;
+        end;
       end;
     end;
   end;
@@ -548,11 +613,11 @@ ruleset from_parking : boolean do
     if from_parking then
       candidate := parked[oldest_woken()];
 
-      -- A replay that must park again keeps its slot, so the parking order holds
+      -- Keep the slot of a replay until it takes effect, so its age holds
       if must_park(candidate) then
         wait_for(candidate);
       else
-        drop_from_parking(candidate);
+        clear_wait(candidate);
         has_candidate := true;
       end;
     elsif queue_count > 0 & !s2.valid then
@@ -596,6 +661,9 @@ ruleset from_parking : boolean do
         held[line] := false;
       end;
       tags[set_of(line)] := old4.word;
+      if in_parking(old4.id) then
+        drop_from_parking(old4.id);
+      end;
       drop_accepted(old4.id);
       assert request[old4.id].phase = INFLIGHT "response written twice";
       assert response_count < RESPONSE_SLOTS "response queue overflow";
@@ -623,7 +691,14 @@ ruleset from_parking : boolean do
         end;
         assert response_reserved > 0 "response slot reservation went negative";
         response_reserved := response_reserved - 1;
-        park(old2.id);
+        if !in_parking(old2.id) then
+          park(old2.id);
+        elsif REPLAY_KEEPS_SLOT then
+          request[old2.id].phase := PARKED;
+        else
+          drop_from_parking(old2.id);
+          park(old2.id);
+        end;
         request[old2.id].wait := FOR_ENTRY;
         request[old2.id].entry := victim_entry;
         request[old2.id].woken := false;
@@ -676,4 +751,4 @@ invariant "responses fit the response queue"
   response_count + response_reserved <= RESPONSE_SLOTS;
 
 liveness "every request is answered and every tracker entry freed"
-  accepted_count = 0 & response_count = 0 & entries_used() = 0;
+  quiet();

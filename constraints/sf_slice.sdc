@@ -130,6 +130,20 @@ if {$test_clocking} {
     set_output_delay {*}$ctl_clock -max 900 $axi_outputs
     set_output_delay {*}$ctl_clock -min 0 $axi_outputs
 
+    # Give the control release two clk cycles to the AXI4-Lite outputs.
+    # The release register changes only on clk edges that are not ctl_clk
+    # edges. When it clears, ctl_clk has stopped, and the next ctl_clk edge
+    # comes two clk cycles later at the earliest. When it sets, the port's
+    # open register is still low, so the outputs do not move. The extra bench
+    # run reset_edges checks that the outputs change only on ctl_clk edges,
+    # apart from this stop.
+    set release_registers [get_cells -quiet *u_clock_reset*ctl_release_q*]
+    if {[llength $release_registers] != 2} {
+        error "sf_slice.sdc: expected two control release registers, found [llength $release_registers]"
+    }
+    set_multicycle_path 2 -setup -start -from $release_registers -to $axi_outputs
+    set_multicycle_path 1 -hold -start -from $release_registers -to $axi_outputs
+
     # Control phase, resets and test (south)
     set south_outputs [get_ports {ctl_phase scan_out*}]
     set south_inputs [get_ports {rst_n ctl_rst_n test_mode scan_en scan_in*}]

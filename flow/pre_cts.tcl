@@ -33,12 +33,16 @@ if {$mux eq "NULL"} {
     error "control clock mux u_clock_reset.u_ctl_clk_mux not found"
 }
 set divider [$mux findITerm A1]
+set chain [list $mux]
 for {set depth 0} {$depth < 4} {incr depth} {
     set driver {}
     foreach iterm [[$divider getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
+    }
+    if {$driver ne ""} {
+        lappend chain $driver
     }
     if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} break
     set divider [$driver findITerm A]
@@ -51,3 +55,20 @@ set ::sf_divider_clock_pin [$divider findITerm CLK]
 set ::sf_divider_clock_net [[$::sf_divider_clock_pin getNet] getName]
 $::sf_divider_clock_pin disconnect
 puts "sf: divider [$divider getName] taken off net $::sf_divider_clock_net"
+
+# Place the divider and the clock mux at the clock entry
+# The ctl_clk path then starts from a short stub of the root net instead of
+# wherever the placer left the control logic.
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set entry_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set entry_y [expr {[[$block getCoreArea] yMin] + 2 * [$block getDbUnitsPerMicron]}]
+foreach inst $chain {
+    $inst setLocation $entry_x $entry_y
+}
+detailed_placement
+foreach inst $chain {
+    lassign [$inst getLocation] x y
+    puts [format "sf: %s placed at %.2f %.2f" [$inst getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}

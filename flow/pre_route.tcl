@@ -13,3 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Read the committed constraints again with the tree built
+# The repair after global routing then uses the same constraints as sign-off,
+# whatever the tree stage wrote as its copy.
+set ::clock_tree_built 1
+source $::env(SF_SDC_FILE)

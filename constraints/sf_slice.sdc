@@ -24,9 +24,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # Control clock
 # ctl_clk is defined on the output of the test clock mux after the divider.
 # A generated clock on the divider's own Q stops the clock tree builder, and
-# the mux output is where every control register's clock starts. In shift the
-# mux selects clk, so no divided clock exists.
-if {$mode ne "shift"} {
+# the mux output is where every control register's clock starts. In shift and
+# capture the mux selects clk, so no divided clock exists.
+if {!$test_clocking} {
     set ctl_mux [get_cells -quiet *u_clock_reset*ctl_clk_mux*]
     set ctl_clk_pin [get_pins -quiet -of_objects $ctl_mux -filter "direction == output"]
     if {[llength $ctl_clk_pin] != 1} {

@@ -150,7 +150,7 @@ Clocks, modes and resets
 
 The divider is clocked from the trunk next to the root and left out of balancing, and ``sf_clock_reset`` is placed at the clock entry on the south edge. That leaves about 200 ps of the 420 ps cap for the ctl_clk subtree, where a balanced divider would need about 500 ps.
 
-In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both are held at 1, and ``clk`` runs at 10 ns.
+In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both are held at 1, and ``clk`` runs at 10 ns. Mode ``capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0 with ``clk`` at 10 ns. The clock mux then passes ``clk`` to the control registers, which are clocked without the divider's delay, so the hold of the functional paths between the two domains is checked and repaired in this mode as well.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each passes a two-register synchronizer on ``clk`` (``sf_reset_sync``) for its assertion as well as its release. Every other register has a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset, and a reset asserted asynchronously would reach those resets at any point of a running domain's cycle, resetting some registers and not others. The synchronized ``ctl_rst_n`` only stops the divider, which finishes the ``ctl_clk`` cycle in progress, so ``ctl_clk`` has no short pulse. A release register on ``clk`` then holds the control registers in reset on the first two ``ctl_clk`` edges after the restart. It changes only on ``clk`` edges that are not ``ctl_clk`` edges, so every control register sees the same value. The AXI4-Lite ready and valid outputs are held low from the stop until one ``ctl_clk`` edge after the release, and ``req_ready`` and ``ack_ready`` are gated by the synchronized core reset. The synchronizers stay off the scan chains. In test mode their outputs are bypassed from the ports.
 
@@ -192,6 +192,11 @@ Power
 -----
 
 The macros draw 102 mW under the stated assumption (80 + 6 + 16). The static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The M8 and M9 mesh is sized for that, with the logic's own power from the sustained workload.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass of revision A (run 006) on. A later change needs a reason from a report, a review case or a failing test, and its commit names that reason. The known open case is the capped-class stall (review case 21), whose test fails and is listed in ``signoff/pending``.
 
 Revision B
 ----------

@@ -103,7 +103,10 @@ estimate_parasitics -placement
 # cells, so the HB delay cells, which the platform bars with the other weak
 # cells, are freed for it.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing_helper
+# Bound the setup passes. Run 006 stalled at -45 ps on the release arbiter
+# after 500 iterations and went on swapping the same buffers with no gain, so what is left
+# is taken to the repair after global routing.
+repair_timing_helper -max_iterations 500
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

@@ -19,3 +19,13 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
 # whatever the tree stage wrote as its copy.
 set ::clock_tree_built 1
 source $::env(SF_SDC_FILE)
+
+# Bound the repair after global routing, as after the tree
+# The stock step calls the helper with no pass limit, and run 006's tree
+# stage showed the setup repair swapping the same buffers with no gain.
+if {[info commands sf_stock_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::sf_stock_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::sf_stock_repair_timing_helper -max_iterations 500 {*}$args
+    }
+}

@@ -222,6 +222,7 @@ foreach net [$block getNets] {
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set scan_flops {}
 set plain_flops 0
+set synchronizer_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
@@ -231,12 +232,19 @@ foreach inst [$block getInsts] {
             fail "[$inst getName] has no scan enable"
         }
     } elseif {[regexp {^DFFH|^DFFL} $master]} {
-        incr plain_flops
+        if {[string match *_reset_sync.* [$inst getName]]} {
+            incr synchronizer_flops
+        } else {
+            incr plain_flops
+        }
     }
 }
-puts "check_floorplan: [dict size $scan_flops] scan flops, $plain_flops flops without a scan twin"
+puts "check_floorplan: [dict size $scan_flops] scan flops, $synchronizer_flops synchronizer flops, $plain_flops other flops without a scan twin"
 if {$plain_flops} {
-    fail "$plain_flops plain flops without an asynchronous reset were not swapped"
+    fail "$plain_flops plain flops outside the reset synchronizers were not swapped"
+}
+if {$synchronizer_flops != 4} {
+    fail "expected 4 reset synchronizer flops off the chains, found $synchronizer_flops"
 }
 
 # Follow a net through buffers and inverters to the scan input that it feeds.

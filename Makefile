@@ -29,13 +29,16 @@ floorplan:
 place:
 	$(ORFS) place
 
-# The tree stage ends with a hold repair in scan shift and capture, once for each new tree,
-# which rewrites 4_cts.odb.
+# The tree stage ends with a repair of the control clock path and a hold repair in scan
+# shift and capture, once for each new tree. Both rewrite 4_cts.odb.
 cts:
 	$(ORFS) cts
-	test $(LOGS)/4_2_shift_hold.log -nt $(RESULTS)/4_1_cts.odb || \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
-	grep -q '^sf: capture hold after repair' $(LOGS)/4_2_shift_hold.log
+	test $(LOGS)/4_2_clock_path.log -nt $(RESULTS)/4_1_cts.odb || \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_path.tcl RUN_LOG_NAME_STEM=4_2_clock_path
+	grep -q '^sf: clock path stage after repair' $(LOGS)/4_2_clock_path.log
+	test $(LOGS)/4_3_shift_hold.log -nt $(LOGS)/4_2_clock_path.log || \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
+	grep -q '^sf: capture hold after repair' $(LOGS)/4_3_shift_hold.log
 
 route: cts
 	$(ORFS) route

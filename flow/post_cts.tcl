@@ -7,6 +7,14 @@ set root_net [$block findNet $::sf_divider_clock_net]
 $::sf_divider_clock_pin connect $root_net
 puts "sf: divider clocked from net [$root_net getName]"
 
+# Keep repair off the divider's output and the mux input
+# The divider's output is also data for the control release logic. A hold
+# buffer there would sit in the ctl_clk path too.
+set divider_output [[[$::sf_divider_clock_pin getInst] findITerm QN] getNet]
+set mux_input [[[$block findInst u_clock_reset.u_ctl_clk_mux] findITerm A1] getNet]
+$divider_output setDoNotTouch 1
+$mux_input setDoNotTouch 1
+
 # Find the ungated leaf nets of each SRAM clock
 # Walk down from the original net through tree buffers only, so that no SRAM
 # lands behind a clock gate. A leaf net drives at least one flip-flop.

@@ -108,6 +108,46 @@ while {1} {
 }
 puts "sf: removed $removed balancing buffers from the ctl_clk tree"
 
+# Feed the mux's test input from the root through five buffers
+# The tree builder took that pin for a register and balanced it with a chain
+# of 18 delay buffers, which put the control registers about 250 ps behind
+# their functional clock in capture. Straight from the root they were
+# 120 ps ahead of it, and the capture hold repair then cost setup in
+# functional mode. Five buffers match the divider, its inverter and wire.
+set divider_clock_net [[[driver_of $divider_net] findITerm CLK] getNet]
+set test_input [$mux findITerm B1]
+set net [$test_input getNet]
+set test_driver [driver_of $net]
+if {$test_driver eq "" || ![string match ctl_test_clock_delay_* [$test_driver getName]]} {
+    $test_input disconnect
+    set removed 0
+    while {$net ne $divider_clock_net && [sink_count $net] == 0} {
+        set buffer [driver_of $net]
+        if {$buffer eq "" || ![string match delaybuf_* [$buffer getName]]} break
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
+    set net $divider_clock_net
+    for {set index 0} {$index < 5} {incr index} {
+        set buffer [odb::dbInst_create $block $buffer_master "ctl_test_clock_delay_$index"]
+        set output [odb::dbNet_create $block "ctl_test_clock_$index"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $mux_x $mux_y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $test_input connect $net
+    global_connect
+    puts "sf: test clock input fed from [$divider_clock_net getName] through 5 buffers, $removed delay buffers removed"
+}
+
 # Size the inverter up and keep repair off both nets
 $inverter swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
 $divider_net setDoNotTouch 1

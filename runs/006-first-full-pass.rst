@@ -1,0 +1,68 @@
+First Full Pass of Revision A
+=============================
+
+This run took the frozen RTL (commit ``2c7e28c``) from synthesis to the routed database at 8 threads, with the scripts of commits up to ``9c96e6a``. It differs from runs 001 to 005 in the RTL (resets sampled on ``clk`` for both edges, register arrays packed), in the constraints (the ``capture`` mode and the multicycle path from the control release register) and in the flow: placement density 0.45 in place of 0.62, global-route derating of 45%, 35% and 25% on M2, M3 and above in place of a flat 16%, SLVT clock buffers, a clock buffer beside each SRAM, the divider and clock mux at the clock entry, and the new control clock path stage after the tree.
+
+Placement
+---------
+
+Synthesis gave 70,427 cells. At a density of 0.45 the placer spread the standard cells over the free area, the north-east corner and the channels between the macros included, where run 001 had packed them into the spine.
+
+.. code-block:: text
+
+   report_timing: cells 72200, sequential 10313, SLVT 5604 (7.8%), cell area 10333 um2
+   worst slack max -104.4
+   tns max -3483.8
+
+The worst paths ran from the control release register to the AXI4-Lite outputs, launched by a ``clk`` edge between two ``ctl_clk`` edges. The register changes only on such edges, and only when no ``ctl_clk`` edge follows for two ``clk`` cycles, so the constraints give these paths two ``clk`` cycles (the extra bench run ``reset_edges`` checks that the outputs change only on ``ctl_clk`` edges apart from the stop). With the spread placement the release arbiter was the next worst, at about -45 ps after the tree.
+
+Clock tree and the control clock path
+-------------------------------------
+
+The first tree stage stopped its setup repair after 1,060 iterations at -45 ps, swapping the same buffers with no gain, and the repair is now bounded to 500 iterations. Its clock report then read a ``ctl_clk`` insertion delay of 913 ps. The divider's output is also data for the control release logic, and the hold repair had put four buffers ahead of that branch, inside the ``ctl_clk`` path:
+
+.. code-block:: text
+
+   u_clock_reset.divider_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)     73.5
+   hold28331/Y (HB4xp67_ASAP7_75t_L)                           91.6
+   hold27701/Y (HB4xp67_ASAP7_75t_L)                           94.2
+   hold28332/Y (HB4xp67_ASAP7_75t_L)                           93.1
+   hold27597/Y (BUFx2_ASAP7_75t_L)                             60.3
+   _088863_/Y (INVx1_ASAP7_75t_L)                             119.1
+   u_clock_reset.u_ctl_clk_mux/Y (AO22x2_ASAP7_75t_L)          77.5
+
+A new stage after the tree (``flow/clock_path.tcl``) feeds the clock inverter from the divider directly, sizes it up, keeps repair off both nets and repairs again. The tree builder had also taken the mux's test input for a register and balanced it with 18 delay buffers. In capture that put the control registers about 250 ps late, and the capture hold repair then cost functional setup (-655 ps on the register reads at a first global route, which was stopped). Straight from the root they were 120 ps early, and the repair cost setup in the tracker (-175 ps). The stage now feeds that input through five buffers, which match the divider path, and no hold repair was then needed in shift or capture. The capture mode itself was needed: on the first tree its hold read -419.6 ps before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (SS, placement parasitics)
+     - Run 002
+     - Run 006, first tree stage
+     - Run 006, with the clock path stage
+   * - WNS / TNS in the flow's mode (ps)
+     - +0.7 / 0
+     - -39.6 / -4,277
+     - +0.1 / 0
+   * - Hold WNS (ps)
+     - met
+     - -280.5
+     - +10.0, and +10.0 in shift and capture
+   * - Insertion delay clk / ctl_clk (ps)
+     - 542.2 / 466.8
+     - 430.6 / 913.0
+     - 433.6 / 429.2
+   * - Mean arrival clk / ctl_clk (ps)
+     - 366.3 / 409.3
+     - 341.1 / 837.4
+     - 343.5 / 381.4
+   * - Hold cells
+     - 10,613
+     - 6,610
+     - 7,046
+   * - Cells, SLVT share
+     - 85,482 (after global route)
+     - 
+     - 81,576, 10.0%
+
+Both insertion delays still miss their caps at SS (``make clock-report``), by 83.6 ps on ``clk`` and 9.2 ps on ``ctl_clk``. The latest ``clk`` sinks are the four monitor SRAMs, whose buffers hang on one net above the leaves. The fast corner passes (297.7 ps and 253.3 ps).

@@ -8,25 +8,26 @@ The picture shows the placed design of run 001: tag macros in two rows, channel 
 
 ## Status
 
-The design is not signed off. The RTL, testbench, protocol models and the flow are in place, and the first full pass of revision A has reached global routing: clock trees, hold repair in both modes and a global route with no overflow. Detailed routing, GDS and the sign-off checks that need the routed layout (routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics) have not yet run. The checks that read only the netlist have run on the globally routed netlist, and their misses are listed in `signoff/pending`, together with the clock tree's insertion delay, which the project's own script measures.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). The first full pass of revision A (run 006) runs from synthesis through the clock trees, the control clock path repair and the test-mode hold repair, global and detailed routing, to the final database and GDS. Its figures and misses are in `runs/006-first-full-pass.rst`, and every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS +0.7 ps, TNS 0 after global route repair, estimated parasitics | run 003 |
-| Hold | 8 ps uncertainty at SS and FF | met after global route repair in the flow's mode, +10.1 ps in scan shift | runs 002, 003 |
-| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 542 ps and 467 ps at SS: missed | run 002 |
-| Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 560d760 |
-| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 560d760 |
-| Request to response | at most 6 cycles | 5 cycles, both arrival parities | bench `workload`, commit 560d760 |
-| Placed cells | about 50,000 | 71,907 after placement, 85,482 after hold repair (the planned size is corrected, see run 001) | runs 001, 003 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS +0.1 ps, TNS 0 after the tree, placement parasitics | run 006 |
+| Hold | 8 ps uncertainty at SS and FF | +10.0 ps after the tree in the flow's mode, in shift and in capture | run 006 |
+| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 433.6 ps and 429.2 ps at SS: missed | run 006 |
+| Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 2c7e28c |
+| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 2c7e28c |
+| Request to response | at most 6 cycles | 5 cycles, both arrival parities | bench `workload`, commit 2c7e28c |
+| Placed cells | about 50,000 | 72,200 after placement, 81,576 after the tree (the planned size is corrected, see run 001) | run 006 |
 | Starting utilization | 53% at about 1.3:1 | 54.0%, core 310.8 x 239.0 um, 1.301:1 | run 001 |
-| SLVT share | at most 25% of cells | 5.8% after placement | run 001 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 95% (19 of 20) | `signoff --only mutants`, commit 560d760 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff --only coverage`, commit 560d760 |
-| Equivalence, structure, crossings | pass | pass on the globally routed netlist | run 004 |
-| RTL against netlist | pass | fails: register names of synthesis differ from the RTL | run 004 |
-| Static IR drop | at most 3% per rail | not yet run | |
-| DRC and LVS | clean | not yet run | |
+| SLVT share | at most 25% of cells | 10.0% after the tree | run 006 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 90% (18 of 20) | `signoff --only mutants`, commit 2c7e28c |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 2c7e28c |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
+| Equivalence, synthesized against floorplan netlist | pass | pass | `signoff --only equiv`, commit 2c7e28c |
+| RTL against netlist | pass | fails: 6,621 of 10,229 register next states differ, with 98 RTL and 65 netlist registers unpartnered | `signoff --only rtl`, commit 2c7e28c |
+| Static IR drop | at most 3% per rail | see run 006 | |
+| DRC and LVS | clean | see run 006 | |
 
 ## Tools
 
@@ -38,11 +39,12 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | --- | --- |
 | `make ci` | The test command that CI runs: sign-off of lock, design, bench, mutants and coverage, then the flow through placement with its own checks and `signoff run --early` |
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
+| `make review` | Builds the directed review-case bench and runs its four runs, `capped_class` among them, which fails |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make report-place` | Timing, size and threshold-voltage share of the placed design |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make finish` | Clock trees with hold repair in both modes, global and detailed routing, final database and GDS |
+| `make cts`, `make route`, `make finish` | Clock trees, the control clock path repair and hold repair in shift and capture, global and detailed routing, final database and GDS |
 | `make clock-report` | Insertion delay and port-register skew of both clocks at both corners |
 | `make xcheck`, `make scan-shift`, `make check-vt` | Four-state reset check, scan shift through every chain, SLVT share |
 | `make signoff` | Rebuilds the level from the sources to GDS and views, then runs the sign-off command and the own checks. It takes hours and runs outside CI |
@@ -58,7 +60,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `tb/` | Self-checking testbench, vectors with their generator, own SRAM models, simulation models of the two kit cells used in the RTL |
 | `model/` | Python reference model |
 | `protocol/` | Murphi models of the message protocol and of the pipeline |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | ORFS configuration and the floorplan, pin, power grid, scan and clock tree scripts |
 | `scripts/` | Own checks and reports |
 | `signoff/` | Sign-off configuration and the locked limits |

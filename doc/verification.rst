@@ -38,6 +38,30 @@ The testbench (``tb/sf_slice_tb.sv``) keeps its own transaction model of the sli
 
 The bench also takes options that exist only to show that its checks fail. ``+flip_response=N`` corrupts one observed response and ``+skip_ack=N`` loses one acknowledge, and both runs fail. A copy of the vector file with one sharer bit flipped fails the ``vectors`` run.
 
+Review-case bench
+-----------------
+
+A second bench top (``tb/sf_review_tb.sv``, ``make review``) holds directed runs for the cases of the second reading of the plan (rows 18 to 21 of the design review). It was also written from the specification alone, keeps a scoreboard of its own and checks order per line in every run. The sign-off configuration lists it as an extra bench, without ``capped_class``, so that coverage and mutants count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Result (commit ``2c7e28c``)
+   * - ``reset_edges``
+     - Every output changes only on a rising edge of ``clk``, and the AXI4-Lite outputs only on ``ctl_clk`` edges apart from the control reset's stop, while each reset falls and rises in mid-cycle during traffic
+     - pass (fails on the design before the reset change)
+   * - ``replay_order``
+     - Three parked requests to one line, the replayed EVICT cancelled by a victim in the pipeline, over 23 arrival times of the displacing request
+     - pass
+   * - ``entry_class``
+     - Back-invalidations charged to the class of the displacing request, at that class's rate
+     - pass, 8.000 cycles per back-invalidation
+   * - ``capped_class``
+     - Requests of classes 1 to 3 while class 0 is at its cap with reads queued
+     - fails: 2.913 cycles per request against 2, listed in ``signoff/pending``
+
 Results
 -------
 

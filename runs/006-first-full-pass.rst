@@ -66,3 +66,20 @@ A new stage after the tree (``flow/clock_path.tcl``) feeds the clock inverter fr
      - 81,576, 10.0%
 
 Both insertion delays still miss their caps at SS (``make clock-report``), by 83.6 ps on ``clk`` and 9.2 ps on ``ctl_clk``. The latest ``clk`` sinks are the four monitor SRAMs, whose buffers hang on one net above the leaves. The fast corner passes (297.7 ps and 253.3 ps).
+
+Global route
+------------
+
+With the pin layers derated by 45% on M2 and 35% on M3, and 25% above, the global route reached no overflow after 11 extra iterations, where run 003 had needed a flat 16%:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              899494        323736           35.99%             0 /  0 /  0
+   M3             1338154        548006           40.95%             0 /  0 /  0
+   M4             1236088        393562           31.84%             0 /  0 /  0
+   M5             1508772        364554           24.16%             0 /  0 /  0
+   M6             1233153        236820           19.20%             0 /  0 /  0
+   M7             1413234         98835            6.99%             0 /  0 /  0
+
+With global-route parasitics the repair started from -144.0 ps on 677 endpoints and ended with none failing (WNS +0.3 ps). Its hold repair left a few scan-link endpoints within the 10 ps margin but not beyond it (RSZ-0064). Read again with placement parasitics (``scripts/report_timing.tcl``), the database has 82,974 cells, 10.4% SLVT, 11,553 um2, WNS -14.0 ps, TNS -25.9 ps and hold +13.7 ps.

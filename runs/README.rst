@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at SS with 5% derates and the 33 ps setup uncertainty, hold at FF. Before the clock tree the clocks are ideal and the wires are estimated from placement. Each run that decided something has its own record in this folder. The commit column names the commit that holds the scripts a run used; runs 002 to 004 ran on the RTL of commit 2c9b65d, before their scripts were committed.
+Each row is one run of the flow on the full design, or one stage of it. Timing is at SS with 5% derates and the 33 ps setup uncertainty, hold at FF. Before the clock tree the clocks are ideal and the wires are estimated from placement. Each run that decided something has its own record in this folder. The commit column names the commit that holds the scripts a run used; runs 002 to 004 ran on the RTL of commit 2c9b65d, before their scripts were committed.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,25 @@ Each row is one run of the flow on the full design. Timing is at SS with 5% dera
      - 85,482
      - 11,768
      - 005-detailed-route.rst
+   * - 006
+     - 9c96e6a
+     - clock tree with the control clock path stage, test-mode hold
+     - +0.1
+     - 0
+     - +10.0 flow mode, shift and capture
+     - not routed
+     - not run
+     - 81,576
+     - 11,439
+     - 006-first-full-pass.rst
+   * - 006
+     - 9c96e6a
+     - global route and its repair
+     - -14.0 (placement parasitics)
+     - -25.9
+     - +13.7
+     - 0
+     - not run
+     - 82,974
+     - 11,553
+     - 006-first-full-pass.rst

@@ -14,6 +14,8 @@ Synthesis gave 70,427 cells. At a density of 0.45 the placer spread the standard
    worst slack max -104.4
    tns max -3483.8
 
+.. image:: 006-placed.png
+
 The worst paths ran from the control release register to the AXI4-Lite outputs, launched by a ``clk`` edge between two ``ctl_clk`` edges. The register changes only on such edges, and only when no ``ctl_clk`` edge follows for two ``clk`` cycles, so the constraints give these paths two ``clk`` cycles (the extra bench run ``reset_edges`` checks that the outputs change only on ``ctl_clk`` edges apart from the stop). With the spread placement the release arbiter was the next worst, at about -45 ps after the tree.
 
 Clock tree and the control clock path

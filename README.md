@@ -2,9 +2,9 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Placed layout](runs/001-placed.png)
+![Placed layout](runs/006-placed.png)
 
-The picture shows the placed design of run 001: tag macros in two rows, channel logic between facing macros, and the spine between the rows.
+The picture shows the placed design of run 006: tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, and the spine between the rows, spread into the north-east corner.
 
 ## Status
 

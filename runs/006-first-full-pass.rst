@@ -85,3 +85,22 @@ With the pin layers derated by 45% on M2 and 35% on M3, and 25% above, the globa
    M7             1413234         98835            6.99%             0 /  0 /  0
 
 With global-route parasitics the repair started from -144.0 ps on 677 endpoints and ended with none failing (WNS +0.3 ps). Its hold repair left a few scan-link endpoints within the 10 ps margin but not beyond it (RSZ-0064). Read again with placement parasitics (``scripts/report_timing.tcl``), the database has 82,974 cells, 10.4% SLVT, 11,553 um2, WNS -14.0 ps, TNS -25.9 ps and hold +13.7 ps.
+
+Netlist checks on the global route
+----------------------------------
+
+While detailed routing ran, ``signoff run signoff/sf_slice.toml --only size,structure,crossings,equiv,placement,macros,grid,gatesim -D stage=5_1_grt`` read the globally routed database:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 59 s
+   FAIL  grid         6 of 7 items passed, 93 s
+           fail pins: 2858 supply pins are on no net of their kind (global_connect ties cells that were added late)
+   PASS  equiv        6 of 6 items passed, 114 s
+   PASS  crossings    6 of 6 items passed, 116 s
+   PASS  macros       15 of 15 items passed, 116 s
+   PASS  gatesim      22 of 22 items passed, 478 s
+
+The crossings check accepts the new reset synchronizers in ``func`` and ``capture``. The grid miss is on cells that the global-route repair added, which the final stage connects (``flow/pre_final.tcl``); it is judged again on the final database.

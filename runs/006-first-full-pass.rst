@@ -104,3 +104,22 @@ While detailed routing ran, ``signoff run signoff/sf_slice.toml --only size,stru
    PASS  gatesim      22 of 22 items passed, 478 s
 
 The crossings check accepts the new reset synchronizers in ``func`` and ``capture``. The grid miss is on cells that the global-route repair added, which the final stage connects (``flow/pre_final.tcl``); it is judged again on the final database.
+
+Detailed route
+--------------
+
+Detailed routing (``do-5_2_route`` at 8 threads) started at 08:36 UTC from the global route above. Its first pass took 50 minutes and 32 GB, and ended with 29,958 violations, against 54,485 after the first pass of run 005:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29958.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    417      0    316      0     84      0     26      0
+   EOL                  0      0   1674      0    245      0    229      0     24      0     16      0      0
+   Metal Spacing      125      0    614      0   1446      0    806      0    254      0     81      0      9
+   Recheck             22      0   3898      0   2504      0    933      0    396      0    135      0     20
+   Short                0      2   1906     64    438     11    730     37    277     28    244      7     10
+   eolKeepOut           0      0   9495      0    823      0   1464      0    120      0     28      0      0
+   [INFO DRT-0267] cpu time = 06:17:27, elapsed time = 00:50:04, memory = 29836.97 (MB), peak = 31986.25 (MB)
+
+The spread placement and the derated pin layers halved the first pass's count, and M2 shorts fell from 5,646 to 1,906, but end-of-line keep-outs on M2 (9,495) still lead. The later passes were still running when this record was written, so the routed database, the GDS and the sign-off checks that need them (routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics) have no result from this run yet.

@@ -8,7 +8,7 @@ The picture shows the placed design of run 006: tag macros in two rows with thei
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). The first full pass of revision A (run 006) runs from synthesis through the clock trees, the control clock path repair and the test-mode hold repair, global and detailed routing, to the final database and GDS. Its figures and misses are in `runs/006-first-full-pass.rst`, and every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). The first full pass of revision A (run 006) has run from synthesis through the clock trees, the control clock path repair, the hold repair in shift and capture and a global route with no overflow, and its netlist checks pass on the globally routed database. Detailed routing ended its first pass with 29,958 violations and was still running at the time of writing, so no routed database or GDS exists yet, and routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run. The figures are in `runs/006-first-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,10 +24,10 @@ The design is not signed off. The RTL is frozen (see the plan, section RTL freez
 | Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 90% (18 of 20) | `signoff --only mutants`, commit 2c7e28c |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 2c7e28c |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
-| Equivalence, synthesized against floorplan netlist | pass | pass | `signoff --only equiv`, commit 2c7e28c |
+| Equivalence, structure, crossings, gate simulation | pass | pass on the globally routed netlist | run 006 |
 | RTL against netlist | pass | fails: 6,621 of 10,229 register next states differ, with 98 RTL and 65 netlist registers unpartnered | `signoff --only rtl`, commit 2c7e28c |
-| Static IR drop | at most 3% per rail | see run 006 | |
-| DRC and LVS | clean | see run 006 | |
+| Static IR drop | at most 3% per rail | not yet run | |
+| DRC and LVS | clean | not yet run; 29,958 router violations after the first detailed-route pass | run 006 |
 
 ## Tools
 

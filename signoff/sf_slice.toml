@@ -17,7 +17,7 @@ gds = "build/flow/results/asap7/sf_slice/base/6_final.gds"
 # Directed runs for the second reading of the plan. The run capped_class
 # fails on the design as built and is left out here, so that the mutant runs
 # start from passing benches. It runs with make review and is listed in
-# tb/pending.
+# signoff/pending.
 [[extra_bench]]
 top = "sf_review_tb"
 files = ["tb/sf_tb_model.sv", "tb/sf_review_tb.sv"]

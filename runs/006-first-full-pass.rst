@@ -103,6 +103,8 @@ While detailed routing ran, ``signoff run signoff/sf_slice.toml --only size,stru
    PASS  macros       15 of 15 items passed, 116 s
    PASS  gatesim      22 of 22 items passed, 478 s
 
+The project's own scripts read the same database: ``make scan-shift`` flushed a pattern through all eight chains (``scan_shift: PASS, 2550 bits compared over 8 chains``, with the four synchronizer flops now off the chains), and ``make check-vt`` counted 8,600 SLVT cells of 82,974 (10.4%, limit 25%).
+
 The crossings check accepts the new reset synchronizers in ``func`` and ``capture``. The grid miss is on cells that the global-route repair added, which the final stage connects (``flow/pre_final.tcl``); it is judged again on the final database.
 
 Detailed route

@@ -124,4 +124,27 @@ Detailed routing (``do-5_2_route`` at 8 threads) started at 08:36 UTC from the g
    eolKeepOut           0      0   9495      0    823      0   1464      0    120      0     28      0      0
    [INFO DRT-0267] cpu time = 06:17:27, elapsed time = 00:50:04, memory = 29836.97 (MB), peak = 31986.25 (MB)
 
-The spread placement and the derated pin layers halved the first pass's count, and M2 shorts fell from 5,646 to 1,906, but end-of-line keep-outs on M2 (9,495) still lead. The later passes were still running when this record was written, so the routed database, the GDS and the sign-off checks that need them (routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics) have no result from this run yet.
+The spread placement and the derated pin layers halved the first pass's count, and M2 shorts fell from 5,646 to 1,906, but end-of-line keep-outs on M2 (9,495) still lead. The second pass took 71 minutes and brought the count down to 4,909:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4909.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      2      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    141      0     55      0     13      0      6      0
+   EOL                  0    403      0     52      0     59      0      6      0      5      0      0
+   Metal Spacing       82    100      0    639      0    124      0     20      0     14      0      1
+   Recheck             12    261      0    168      0     21      0      1      0      0      0      0
+   Short                0    196     10    105      2     85      0      4      0      3      0      0
+   eolKeepOut           0   1833      0    223      0    226      0     24      0     13      0      0
+   [INFO DRT-0267] cpu time = 09:05:31, elapsed time = 01:11:13, memory = 31089.28 (MB), peak = 34887.08 (MB)
+
+The router was converging (29,958, then 4,909) but had not finished its passes when this record was written, so the routed database, the GDS and the sign-off checks that need them (routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics) have no result from this run yet. The globally routed database is kept, and the detailed route starts again from it. If M2 end-of-line keep-outs remain at the end, one site of cell padding at detailed placement is the next step, since they sit between the pins of neighbouring cells.
+
+Next
+----
+
+- Finish the detailed route from ``5_1_grt.odb``, then ``make finish``, the GDS, ``make views`` and the whole sign-off in all three modes.
+- Hang the four monitor SRAMs' clock buffers on nets near each macro, which set the ``clk`` insertion delay (433.6 ps at SS).
+- Repeat the tree stage from a clean ``make cts`` to confirm that ``flow/post_cts.tcl`` and ``flow/clock_path.tcl`` give the same result without the manual restarts of this run. In this run the clock path stage and the test-mode hold repair were run three times on the tree database while the stage was developed, and the flow steps after the tree were started with ORFS's ``do-`` targets, because edits of the SDC would otherwise have started synthesis again.
+

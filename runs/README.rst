@@ -94,3 +94,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 82,974
      - 11,553
      - 006-first-full-pass.rst
+   * - 006
+     - 9c96e6a
+     - detailed route, two passes of several, not finished
+     - 
+     - 
+     - 
+     - 0
+     - 4,909 router violations after the second pass (29,958 after the first)
+     - 82,974
+     - 11,553
+     - 006-first-full-pass.rst

@@ -8,7 +8,7 @@ The picture shows the placed design of run 006: tag macros in two rows with thei
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). The first full pass of revision A (run 006) has run from synthesis through the clock trees, the control clock path repair, the hold repair in shift and capture and a global route with no overflow, and its netlist checks pass on the globally routed database. Detailed routing ended its first pass with 29,958 violations and was still running at the time of writing, so no routed database or GDS exists yet, and routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run. The figures are in `runs/006-first-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). The first full pass of revision A (run 006) has run from synthesis through the clock trees, the control clock path repair, the hold repair in shift and capture and a global route with no overflow, and its netlist checks pass on the globally routed database. Detailed routing was converging (29,958 violations after the first pass, 4,909 after the second) but had not finished at the time of writing, so no routed database or GDS exists yet, and routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run. The figures are in `runs/006-first-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -27,7 +27,7 @@ The design is not signed off. The RTL is frozen (see the plan, section RTL freez
 | Equivalence, structure, crossings, gate simulation | pass | pass on the globally routed netlist | run 006 |
 | RTL against netlist | pass | fails: 6,621 of 10,229 register next states differ, with 98 RTL and 65 netlist registers unpartnered | `signoff --only rtl`, commit 2c7e28c |
 | Static IR drop | at most 3% per rail | not yet run | |
-| DRC and LVS | clean | not yet run; 29,958 router violations after the first detailed-route pass | run 006 |
+| DRC and LVS | clean | not yet run; 4,909 router violations after the second detailed-route pass | run 006 |
 
 ## Tools
 

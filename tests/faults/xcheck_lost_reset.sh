@@ -8,7 +8,8 @@ copy=build/xcheck_fault/rtl
 rm -rf "$copy"
 mkdir -p "$copy"
 cp rtl/*.sv "$copy"/
-sed -i "194s/bvalid_q <= 1.b0;/bvalid_q <= bvalid_q;/" "$copy/sf_csr.sv"
+# The first assignment is the one under the reset branch.
+sed -i "0,/bvalid_q <= 1.b0;/s//bvalid_q <= bvalid_q;/" "$copy/sf_csr.sv"
 if cmp -s rtl/sf_csr.sv "$copy/sf_csr.sv"; then
     echo "xcheck fault: the edit did not apply"
     exit 1

@@ -141,8 +141,15 @@ if {$test_clocking} {
     if {[llength $release_registers] != 2} {
         error "sf_slice.sdc: expected two control release registers, found [llength $release_registers]"
     }
-    set_multicycle_path 2 -setup -start -from $release_registers -to $axi_outputs
-    set_multicycle_path 1 -hold -start -from $release_registers -to $axi_outputs
+    # The paths are named through the registers' output nets, which are the
+    # only drivers of those nets: the flow rebuilds each flop on its scan twin
+    # after synthesis, and a path named from the old cells would lose them.
+    set release_nets [get_nets -of_objects [get_pins -of_objects $release_registers -filter "direction == output"]]
+    if {[llength $release_nets] != 2} {
+        error "sf_slice.sdc: expected two control release nets, found [llength $release_nets]"
+    }
+    set_multicycle_path 2 -setup -start -through $release_nets -to $axi_outputs
+    set_multicycle_path 1 -hold -start -through $release_nets -to $axi_outputs
 
     # Control phase, resets and test (south)
     set south_outputs [get_ports {ctl_phase scan_out*}]

@@ -1,7 +1,7 @@
 # sf_slice build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 BUILD     := $(CURDIR)/build/flow
 
 VARIANT ?= base

@@ -59,6 +59,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # rows, and detailed routing ended its first pass with 54,485 violations
 # there, so they are spread further.
 export PLACE_DENSITY         = 0.45
+# Run 006's detailed route was led by M2 end-of-line keep-outs between
+# abutting cells (1,833 of 4,909 violations after the second pass), so each
+# cell keeps one free site on either side.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -81,6 +86,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_route.tcl
+# Detailed routing stops after 16 passes and one antenna round, so that a pass
+# to GDS ends in a known time; violations left are counted by sign-off's drc.
+export DETAILED_ROUTE_END_ITERATION = 16
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

@@ -148,6 +148,34 @@ if {$test_driver eq "" || ![string match ctl_test_clock_delay_* [$test_driver ge
     puts "sf: test clock input fed from [$divider_clock_net getName] through 5 buffers, $removed delay buffers removed"
 }
 
+# Move the scan link off the divider's output
+# The next register of the divider's chain takes its scan input from that
+# net, which repair may not touch. In run 007 that register was on ctl_clk
+# and missed hold by 301 ps, so it gets a buffer of its own that repair can
+# pad.
+set scan_loads {}
+foreach iterm [$divider_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_loads $iterm
+    }
+}
+if {[llength $scan_loads]} {
+    $divider_net setDoNotTouch 0
+    set scan_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ctl_divider_scan_buffer]
+    set scan_net [odb::dbNet_create $block ctl_divider_scan]
+    [$scan_buffer findITerm A] connect $divider_net
+    [$scan_buffer findITerm Y] connect $scan_net
+    foreach iterm $scan_loads {
+        $iterm disconnect
+        $iterm connect $scan_net
+    }
+    lassign [[driver_of $divider_net] getLocation] divider_x divider_y
+    $scan_buffer setLocation $divider_x $divider_y
+    $scan_buffer setPlacementStatus PLACED
+    global_connect
+}
+puts "sf: [llength $scan_loads] scan inputs moved off the divider output"
+
 # Size the inverter up and keep repair off both nets
 $inverter swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
 $divider_net setDoNotTouch 1

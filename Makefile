@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 
-.PHONY: synth floorplan place cts route finish ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff
+.PHONY: synth floorplan place cts route finish ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff picture
 
 synth:
 	$(ORFS) synth
@@ -139,6 +139,13 @@ views: $(RESULTS)/6_final.odb
 	done
 	ls -l $(VIEWS)
 
+# Picture of the routed layout, metals M2 to M9
+PYTHON_EXE ?= python3
+picture: $(RESULTS)/6_final.gds
+	mkdir -p build/pictures
+	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_PNG=build/pictures/sf_slice-routed.png \
+	PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(PYTHON_EXE) scripts/gds_picture.py
+
 # SLVT share of the final database, and the same check on a copy with too many SLVT cells
 VT_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 check-vt:
@@ -153,7 +160,7 @@ check-vt-fault:
 # Rebuild the level from the sources to GDS and views, then run the sign-off
 # command and the project's own checks. Every step runs, and the count says
 # what failed.
-SIGNOFF_STEPS := views full-signoff clock-report check-floorplan check-vt scan-shift xcheck
+SIGNOFF_STEPS := views full-signoff clock-report check-floorplan check-vt scan-shift xcheck picture
 full-signoff:
 	signoff run signoff/sf_slice.toml --out build/signoff_full
 

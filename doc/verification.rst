@@ -127,6 +127,12 @@ Each check of the project's own was seen to fail once on a bad input.
    * - ``make flow-checks``
      - Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies on the placed database
      - an SDC copy that names a missing port, and macros pushed out of the core by a track snap
+   * - ``make clock-report``
+     - Insertion delay of ``clk`` (350 ps) and ``ctl_clk`` (420 ps) and the spread of port registers about the mean arrival, one corner at a time
+     - the design itself: ``clk`` at 466.7 ps on the tree database of run 007
+   * - ``make check-vt``
+     - SLVT cells at most 25% of the cells
+     - ``make check-vt-fault``: a database copy with enough cells swapped to SLVT
    * - Murphi models
      - Ownership, data, order and deadlock
      - seven broken variants in ``make -C protocol model-faults``

@@ -105,3 +105,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 82,974
      - 11,553
      - 006-first-full-pass.rst
+   * - 007
+     - 8434e4c
+     - detailed route, two passes, stopped with the machine
+     - -12.2 (global route)
+     - -97.4
+     - -32.6 (global route)
+     - 0
+     - 4,537 router violations after the second pass
+     - 85,738
+     - 
+     - 007-full-pass.rst

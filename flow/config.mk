@@ -35,6 +35,7 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_HIERARCHICAL     = 0
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 
 # Floorplan
 # The outline was sized once, from the first synthesis of the full RTL at 53%

@@ -55,10 +55,15 @@ foreach entry $::sf_sram_clock_pins {
     dict set leaves $root $found
 }
 
-# Give each SRAM its own clock buffer beside its clock pin
+# Give each SRAM its own clock buffer beside the nearest leaf buffer
 # The buffer is fed from the net above the nearest leaf, so the SRAM is
 # clocked at about the leaf's delay. Hung on the leaf net itself, 80 to 116 um
-# of leaf wire put the SRAMs about 175 ps behind the registers.
+# of leaf wire put the SRAMs about 175 ps behind the registers. Placed at the
+# SRAM's clock pin, each buffer added about 100 um of wire to the net above,
+# up to five on one net, and the leaves on that net, with two port registers
+# at the south edge, came 91.5 ps after the mean at SS (run 008's tree).
+# Beside the leaf buffer it adds almost no wire there and drives the long
+# wire to the pin alone.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 if {$buffer_master eq "NULL"} {
     error "clock buffer BUFx12_ASAP7_75t_SL not found"
@@ -90,7 +95,7 @@ foreach entry $::sf_sram_clock_pins {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}[$best getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "sf: %s clocked by %s from net %s" [[$iterm getInst] getName] [$buffer getName] [$parent getName]]
     incr sram_index

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 
-.PHONY: synth floorplan place cts route finish ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff picture
+.PHONY: synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff picture
 
 synth:
 	$(ORFS) synth
@@ -45,6 +45,25 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# Timing ECO on the routed database with sign-off's extracted parasitics,
+# written as the fill stage of the flow variant eco, whose final report and
+# GDS steps then run unchanged. Judge it with signoff -D variant=eco.
+ECO_RESULTS := $(BUILD)/results/asap7/sf_slice/eco
+ECO_LOGS    := $(BUILD)/logs/asap7/sf_slice/eco
+ECO_SPEF    ?= $(CURDIR)/build/signoff_full/parasitics
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+eco: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF)/slow.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast.spef \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
 
 # Insertion delay and port register skew of the built tree, one corner at a time
 # CLOCK_SPEF=file reads extracted parasitics in place of the placement estimate.

@@ -5,14 +5,16 @@ design = "design.json"
 patience = 4
 
 # The database stage can be set with -D stage=NAME, for checks that read only
-# the netlist while routing runs.
+# the netlist while routing runs, and the flow variant with -D variant=eco for
+# the layout after the timing ECO. Synthesis is the same for both variants.
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/sf_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sf_slice/base/$stage.odb"
-gds = "build/flow/results/asap7/sf_slice/base/6_final.gds"
+odb = "build/flow/results/asap7/sf_slice/$variant/$stage.odb"
+gds = "build/flow/results/asap7/sf_slice/$variant/6_final.gds"
 
 # Directed runs for the second reading of the plan. The run capped_class
 # fails on the design as built and is left out here, so that the mutant runs

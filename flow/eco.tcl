@@ -1,0 +1,146 @@
+# Timing ECO on the routed database
+#
+# Reads the routed database with sign-off's extracted parasitics, one file for
+# each corner, repairs setup and then hold in the flow's mode and hold in the
+# two test modes, places the new and resized cells with every other cell held,
+# and routes again only the nets whose pins changed. The result is written as
+# the fill stage of another flow variant, from which the flow's final report
+# and GDS steps run unchanged.
+#
+# Before the repair the SRAM clock buffers are moved from the SRAMs' clock
+# pins to beside their leaf buffers, as the clock tree stage now places them.
+#
+# ECO_ODB          routed database (6_final.odb of the base variant)
+# ECO_SPEF_SLOW    extracted parasitics at the slow corner
+# ECO_SPEF_FAST    extracted parasitics at the fast corner
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+foreach name {ECO_ODB ECO_SPEF_SLOW ECO_SPEF_FAST} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        error "sf: eco needs $name"
+    }
+}
+
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set ::clock_tree_built 1
+
+proc read_mode {mode} {
+    if {$mode eq "flow"} {
+        unset -nocomplain ::env(SF_MODE)
+    } else {
+        set ::env(SF_MODE) $mode
+    }
+    read_sdc $::env(SF_SDC_FILE)
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+
+proc report_mode {mode when} {
+    puts "sf: eco $mode $when"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+}
+
+# Record each net's pins and each cell's place and master
+# A net is routed again when any of these changed.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+}
+
+# Slack before the ECO
+foreach mode {flow shift capture} {
+    read_mode $mode
+    report_mode $mode "before repair"
+}
+
+# Repair with the routed wires as the estimate for nets that keep them
+remove_fillers
+global_route -start_incremental
+
+# Take the SRAM clock buffers off the macros' edge
+source [file join [file dirname [info script]] sram_clock_move.tcl]
+
+read_mode flow
+repair_timing -setup -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach mode {shift capture} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+# Place only new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of nets whose pins changed, and route them again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "sf: eco routes $rerouted nets again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies, as the flow's fill stage leaves them
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Slack after the ECO
+# The rerouted nets have no extracted parasitics here, so these figures are a
+# guide only; sign-off extracts the new layout.
+foreach mode {flow shift capture} {
+    read_mode $mode
+    report_mode $mode "after repair, rerouted nets without parasitics"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "sf: eco done"

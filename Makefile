@@ -46,19 +46,22 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database with sign-off's extracted parasitics,
-# written as the fill stage of the flow variant eco, whose final report and
-# GDS steps then run unchanged. Judge it with signoff -D variant=eco.
+# Timing ECO on the routed database with extracted parasitics, written as the
+# fill stage of the flow variant eco, whose final report and GDS steps then
+# run unchanged. Judge it with signoff -D variant=eco. The parasitics are the
+# final report's extraction; ASAP7 has one set of extraction rules, so the same
+# file serves both corners.
 ECO_RESULTS := $(BUILD)/results/asap7/sf_slice/eco
 ECO_LOGS    := $(BUILD)/logs/asap7/sf_slice/eco
-ECO_SPEF    ?= $(CURDIR)/build/signoff_full/parasitics
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF)/slow.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast.spef \
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 #
-# Reads the routed database with sign-off's extracted parasitics, one file for
+# Reads the routed database with extracted parasitics, one file for
 # each corner, repairs setup and then hold in the flow's mode and hold in the
 # two test modes, places the new and resized cells with every other cell held,
 # and routes again only the nets whose pins changed. The result is written as

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 
-.PHONY: synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff signoff picture
+.PHONY: synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture
 
 synth:
 	$(ORFS) synth
@@ -180,20 +180,33 @@ check-vt-fault:
 	@echo "vt fault: check_vt failed on the copy, as it should"
 
 # Rebuild the level from the sources to GDS and views, then run the sign-off
-# command and the project's own checks. Every step runs, and the count says
-# what failed.
-SIGNOFF_STEPS := views full-signoff clock-report check-floorplan check-vt scan-shift xcheck picture
+# command and the project's own checks side by side, each with its own log in
+# build/signoff_steps. Every step runs, and the count says what failed.
+SIGNOFF_STEPS := views full-signoff clock-report-final check-floorplan check-vt scan-shift xcheck picture
+STEP_LOGS := $(CURDIR)/build/signoff_steps
 full-signoff:
-	signoff run signoff/sf_slice.toml --out build/signoff_full
+	signoff run signoff/sf_slice.toml -j 12 --out build/signoff_full
+
+# Insertion delay and port register skew on the routed database, with the
+# final report's extraction
+clock-report-final: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef
 
 signoff: finish
-	@passed=0; failed=0; \
+	@mkdir -p $(STEP_LOGS); \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: make $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    ( $(MAKE) --no-print-directory $$step > $(STEP_LOGS)/$$step.log 2>&1; \
+	      echo $$? > $(STEP_LOGS)/$$step.status ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if [ "$$(cat $(STEP_LOGS)/$$step.status)" = 0 ]; then \
+	        echo "signoff: make $$step passed"; \
 	        passed=$$((passed + 1)); \
 	    else \
-	        echo "signoff: make $$step failed"; \
+	        echo "signoff: make $$step failed, see $(STEP_LOGS)/$$step.log"; \
+	        tail -n 5 $(STEP_LOGS)/$$step.log; \
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done; \

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The slice is verified against the interface specification by a self-checking testbench that was written from the specification alone, by someone who did not write the RTL. A Python reference model gives the expected results for a directed vector run, two Murphi models check the protocol and the pipeline, and a few scripts of the project's own cover what the sign-off command does not. The ``signoff`` command runs the bench on the RTL and on netlists, and measures coverage and mutants.
+The slice is verified against the interface specification by a self-checking testbench that was written from the specification alone, without reading the RTL. A Python reference model gives the expected results for a directed vector run, two Murphi models check the protocol and the pipeline, and a few scripts of the project's own cover what the sign-off command does not. The ``signoff`` command runs the bench on the RTL and on netlists, and measures coverage and mutants.
 
 Testbench
 ---------
@@ -84,11 +84,11 @@ Results
      - 5 cycles (limit 6)
      - bench ``workload``
    * - Mutants
-     - 26 of 30 caught (86.7%), 19 of 20 in control logic (95%)
-     - ``signoff --only mutants``, commit 560d760
+     - 26 of 30 caught (86.7%), 18 of 20 in control logic (90%)
+     - ``signoff --only mutants``, commit 69a8e43
    * - Coverage
-     - 99.8% of lines, 99.3% of branches
-     - ``signoff --only coverage``, commit 560d760
+     - 99.8% of lines, 98.9% of branches
+     - ``signoff --only coverage``, commit 69a8e43
    * - Message model
      - no error in 15.8 million states
      - ``make model``
@@ -102,7 +102,7 @@ Results
      - 2,557 bits through all eight chains, no error
      - ``make scan-shift`` on the placed database of run 001
 
-Five mutants survive. Two change how a re-parked request records its wait, with no effect at the ports in any run. One changes the reset value of one release-order bit, which only moves one back-invalidation by a cycle. One moves the monitor's clearing later in the initialization walk, which still clears every word. One drops a bit of class 3's halving count, which would need a second saturation of 65,536 lookups and does not fit the bench's time. The two lines left uncovered are a re-park while the next parking entry is busy and the test-mode reset bypass.
+Six mutants survive the run of commit 69a8e43 (``signoff --only lock,design,bench,mutants,coverage``). Two change how a re-parked request records its wait (``rtl/sf_issue.sv``, ``update_wait_free`` and ``park_wait_leave``), with no effect at the ports in any run. One changes the reset value of one release-order bit (``lower_first`` of one pair in ``sf_bi_release``), which only moves one back-invalidation by a cycle. One moves the monitor's clearing later in the initialization walk, which still clears every word. One drops a bit of class 3's halving count, which would need a second saturation of 65,536 lookups and does not fit the bench's time. One marks tracker entry 0 as sent when it is allocated (``sent_q`` in ``sf_tracker``). That flag only keeps an acknowledge from counting before its back-invalidation has gone out, and the bench's cores acknowledge only what they received, so no run shows it; a directed run with an early or duplicated acknowledge would, and it is not written yet. No better test has been written for any of the six, and they stand as listed weaknesses. The two lines left uncovered are a re-park while the next parking entry is busy and the test-mode reset bypass.
 
 Own checks
 ----------

@@ -1,0 +1,87 @@
+Full Pass of Revision A to Sign-Off
+===================================
+
+This run rebuilt the frozen RTL from an empty build folder with ``make finish`` at 12 threads, with the scripts of commit ``69a8e43``, and then ran ``make signoff`` on the result. It differs from run 007 only in synthesis: each flop is named after the first of its output net's names in sort order, which is how the sign-off command's ``rtl`` check names the RTL registers. The netlist is otherwise the same (70,427 cells, 38,760.5 um2 from synthesis in both runs).
+
+Synthesis and placement
+-----------------------
+
+``flow/flop_names.py`` renamed 2,395 flops. The new names changed the order in which the placer met the cells, and the placement came out worse than run 007's (``make report-place``):
+
+.. code-block:: text
+
+   report_timing: cells 73518, sequential 10313, SLVT 5580 (7.6%), cell area 10463 um2
+   worst slack max -109.5
+   tns max -26732.1
+   worst slack min -2.0
+
+Clock tree
+----------
+
+The tree stage's own hold repair again stopped on the divider's scan link (-372.8 ps, ``RSZ-0064``). The control clock path stage moved that scan input onto its own buffer (``sf: 1 scan inputs moved off the divider output``) and repaired again:
+
+.. code-block:: text
+
+   sf: clock path stage after repair
+   worst slack max 1.5
+   worst slack min -4.1
+
+The test mode stage then read -0.9 ps of hold in shift and +9.3 ps in capture, and repaired both to +10.0 ps. The remaining -4.1 ps in the flow's mode went to the hold repair after global routing.
+
+``make clock-report`` on the tree database, with placement parasitics:
+
+.. code-block:: text
+
+   clock_report: ctl_clk 236 sinks (0 SRAMs), insertion 421.0 ps at u_csr.rdata_q[15]$_SDFF_PN0_/CLK, earliest 324.0 ps, mean 362.1 ps, cap 420 ps
+   clock_report: clk 10040 sinks (22 SRAMs), insertion 504.8 ps at g_bank[0].g_chan[1].u_tag_channel.u_sram_even.u_ram/clk, earliest 20.0 ps, mean 360.3 ps, cap 350 ps
+   clock_report: clk 372 port registers, farthest +91.5 ps from the mean at u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_, window 55.6 ps
+   clock_report: FAIL ctl_clk insertion delay 421.0 ps over its cap of 420 ps
+   clock_report: FAIL clk insertion delay 504.8 ps over its cap of 350 ps
+   clock_report: FAIL clk port register u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_ is +91.5 ps from the mean, outside 55.6 ps
+
+The fast corner read 360.1 ps of ``clk`` insertion and the same register at +81.0 ps.
+
+A trace of the latest ``clk`` sinks shows two causes. First, the tree's root is reached late: the clock port's net has a repair buffer, and two delay buffers of the tree builder follow it, so the first buffer of the balanced tree is reached at 164.5 ps and the registers' mean arrival, 360.3 ps, is already over the cap of 350 ps. Second, each SRAM clock buffer stood at the SRAM's clock pin, on the macros' south edge, and hung on the net above the nearest leaf. Five of them hung on the branch net ``clknet_5_13_0_clk_regs``, whose driver stands at (72.1, 119.6) um, so that net ran about 100 um south to each of them, and its slew at the far end was 118 ps. The latest port register stands at the south edge, and the trial below shows that it came late with that net.
+
+A trial on a copy of the tree database moved each SRAM clock buffer beside the nearest leaf buffer on its net (``flow/sram_clock_move.tcl``), legalized it with every other cell held, and ran ``make clock-report`` again:
+
+.. code-block:: text
+
+   clock_report: clk 372 port registers, farthest +45.9 ps from the mean at bi_id[2]$_SDFFE_PN0P_, window 55.6 ps   (SS)
+   clock_report: clk 372 port registers, farthest +38.5 ps from the mean at u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_, window 55.6 ps   (FF)
+   clock_report: clk 10040 sinks (22 SRAMs), insertion 513.1 ps at g_bank[0].g_chan[1].u_tag_channel.u_sram_even.u_ram/clk, earliest 20.0 ps, mean 359.7 ps, cap 350 ps
+
+That cured the port registers but not the SRAMs, whose buffers now drive the 75 to 115 um to the pin alone. The clock tree stage places the buffers beside the leaf since commit ``76d86d7``, after this run, and the ECO stage (``make eco``) moves them on a routed database. The insertion delay needs the root reached earlier and the SRAM clock wires shortened, which is left open.
+
+With ``signoff run --only rtl,equiv,structure,crossings -D stage=4_cts`` the four netlist checks passed on the tree database, the ``rtl`` check for the first time:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 87 s
+   PASS  crossings    6 of 6 items passed, 102 s
+   PASS  rtl          7 of 7 items passed, 618 s
+           note: not a full proof: 16 of 34482 compare points rest on 20000 random cycles (chan_parity_error[0], chan_parity_error[1], chan_parity_error[2] and 13 more)
+
+Global route
+------------
+
+The global route reached no overflow after extra iterations, in 658 s:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              899221        365291           40.62%             0 /  0 /  0
+   M3             1338154        599747           44.82%             0 /  0 /  0
+   M4             1236088        419773           33.96%             0 /  0 /  0
+   M5             1508772        397127           26.32%             0 /  0 /  0
+   M6             1233153        255253           20.70%             0 /  0 /  0
+   M7             1413234        100717            7.13%             0 /  0 /  0
+   Total          7628622       2137908           28.02%             0 /  0 /  0
+
+The repair with global-route parasitics started from 855 failing setup endpoints and ended at -30.3 ps (8 endpoints), on the divider's scan enable input. The flow's mode leaves ``scan_en`` free and times it at the core clock, which no sign-off mode does: in ``func`` it is held at 0, and ``shift`` runs at 100 MHz. The hold repair took 53 minutes on 1,767 endpoints and ended at -13.7 ps on ``u_clock_reset.ctl_release_q[1]``. No antenna violation was found. The stage took 69 minutes.
+
+Detailed route
+--------------
+
+

@@ -8,26 +8,26 @@ The picture shows the placed design of run 006: tag macros in two rows with thei
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). The first full pass of revision A (run 006) has run from synthesis through the clock trees, the control clock path repair, the hold repair in shift and capture and a global route with no overflow, and its netlist checks pass on the globally routed database. Detailed routing was converging (29,958 violations after the first pass, 4,909 after the second) but had not finished at the time of writing, so no routed database or GDS exists yet, and routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run. The figures are in `runs/006-first-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and was in detailed routing at the time of writing (27,417 violations after the first pass). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. No routed database or GDS of run 008 exists yet, so routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS +0.1 ps, TNS 0 after the tree, placement parasitics | run 006 |
-| Hold | 8 ps uncertainty at SS and FF | +10.0 ps after the tree in the flow's mode, in shift and in capture | run 006 |
-| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 433.6 ps and 429.2 ps at SS: missed | run 006 |
-| Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 2c7e28c |
-| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 2c7e28c |
-| Request to response | at most 6 cycles | 5 cycles, both arrival parities | bench `workload`, commit 2c7e28c |
-| Placed cells | about 50,000 | 72,200 after placement, 81,576 after the tree (the planned size is corrected, see run 001) | run 006 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -30.3 ps after the global-route repair, in the flow's mode, on the divider's scan enable, which no sign-off mode times at this clock | run 008 |
+| Hold | 8 ps uncertainty at SS and FF | -13.7 ps after the global-route repair in the flow's mode; +10.0 ps after the tree in shift and capture | run 008 |
+| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 504.8 ps and 421.0 ps at SS on the tree database: missed | run 008 |
+| Port registers | within 55.6 ps of the mean arrival on clk | +91.5 ps at SS on the tree database: missed; +45.9 ps with the SRAM clock buffers moved beside their leaves (trial) | run 008 |
+| Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 69a8e43 |
+| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 69a8e43 |
+| Request to response | at most 6 cycles | 5 cycles, both arrival parities | bench `workload`, commit 69a8e43 |
+| Placed cells | about 50,000 | 73,518 after placement, 82,887 after the tree (the planned size is corrected, see run 001) | run 008 |
 | Starting utilization | 53% at about 1.3:1 | 54.0%, core 310.8 x 239.0 um, 1.301:1 | run 001 |
-| SLVT share | at most 25% of cells | 10.0% after the tree | run 006 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 90% (18 of 20) | `signoff --only mutants`, commit 2c7e28c |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 2c7e28c |
+| SLVT share | at most 25% of cells | 9.3% after the tree | run 008 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 90% (18 of 20) | `signoff --only mutants`, commit 69a8e43 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 69a8e43 |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
-| Equivalence, structure, crossings, gate simulation | pass | pass on the globally routed netlist | run 006 |
-| RTL against netlist | pass | fails: 6,621 of 10,229 register next states differ, with 98 RTL and 65 netlist registers unpartnered | `signoff --only rtl`, commit 2c7e28c |
+| RTL against netlist, equivalence, structure, crossings | pass | pass on the tree database; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `signoff --only rtl,equiv,structure,crossings -D stage=4_cts` |
 | Static IR drop | at most 3% per rail | not yet run | |
-| DRC and LVS | clean | not yet run; 4,909 router violations after the second detailed-route pass | run 006 |
+| DRC and LVS | clean | not yet run | |
 
 ## Tools
 
@@ -47,7 +47,8 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make cts`, `make route`, `make finish` | Clock trees, the control clock path repair and hold repair in shift and capture, global and detailed routing, final database and GDS |
 | `make clock-report` | Insertion delay and port-register skew of both clocks at both corners |
 | `make xcheck`, `make scan-shift`, `make check-vt` | Four-state reset check, scan shift through every chain, SLVT share |
-| `make signoff` | Rebuilds the level from the sources to GDS and views, then runs the sign-off command and the own checks. It takes hours and runs outside CI |
+| `make signoff` | Rebuilds the level from the sources to GDS and views, then runs the sign-off command and the own checks side by side, each with its log in `build/signoff_steps`. It takes hours and runs outside CI |
+| `make eco` | Timing ECO on the routed database with its extraction, as the flow variant `eco`; `signoff run signoff/sf_slice.toml -D variant=eco` judges it |
 | `make views` | Hand-off views of the routed database: GDS, netlist, LEF, SDC, and SPEF and Liberty for each corner |
 
 `build/` holds every result. It is not part of the repository, so you can make it a link to a folder elsewhere before the first build.

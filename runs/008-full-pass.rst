@@ -81,6 +81,8 @@ The global route reached no overflow after extra iterations, in 658 s:
 
 The repair with global-route parasitics started from 855 failing setup endpoints and ended at -30.3 ps (8 endpoints), on the divider's scan enable input. The flow's mode leaves ``scan_en`` free and times it at the core clock, which no sign-off mode does: in ``func`` it is held at 0, and ``shift`` runs at 100 MHz. The hold repair took 53 minutes on 1,767 endpoints and ended at -13.7 ps on ``u_clock_reset.ctl_release_q[1]``. No antenna violation was found. The stage took 69 minutes.
 
+On the globally routed database, ``signoff run --only gatesim,size -D stage=5_1_grt`` passed: the bench ran clean on the synthesized and the globally routed netlist (22 of 22 items, 1,265 s), and the netlist is within the planned size.
+
 Detailed route
 --------------
 

@@ -26,6 +26,7 @@ The design is not signed off. The RTL is frozen (see the plan, section RTL freez
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 69a8e43 |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
 | RTL against netlist, equivalence, structure, crossings | pass | pass on the tree database; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `signoff --only rtl,equiv,structure,crossings -D stage=4_cts` |
+| Gate-level simulation | the bench passes on the synthesized and final netlists | pass on the synthesized and the globally routed netlist (22 of 22 items) | run 008, `signoff --only gatesim,size -D stage=5_1_grt` |
 | Static IR drop | at most 3% per rail | not yet run | |
 | DRC and LVS | clean | not yet run | |
 

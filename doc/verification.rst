@@ -41,7 +41,7 @@ The bench also takes options that exist only to show that its checks fail. ``+fl
 Review-case bench
 -----------------
 
-A second bench top (``tb/sf_review_tb.sv``, ``make review``) holds directed runs for the cases of the second reading of the plan (rows 18 to 21 of the design review). It was also written from the specification alone, keeps a scoreboard of its own and checks order per line in every run. The sign-off configuration lists it as an extra bench, without ``capped_class``, so that coverage and mutants count it.
+A second bench top (``tb/sf_review_tb.sv``, ``make review``) holds directed runs for the cases of the second reading of the plan (rows 18 to 21 of the design review). It was also written from the specification alone, keeps a scoreboard of its own and checks order per line in every run. The sign-off configuration lists it as an extra bench, without ``capped_class``, so that coverage and mutants count it. The run ``early_ack`` was added later for a surviving mutant of the tracker.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,9 @@ A second bench top (``tb/sf_review_tb.sv``, ``make review``) holds directed runs
    * - ``capped_class``
      - Requests of classes 1 to 3 while class 0 is at its cap with reads queued
      - fails: 2.913 cycles per request against 2, listed in ``signoff/pending``
+   * - ``early_ack``
+     - An acknowledge from a pending sharer while the back-invalidation of tracker entry 0 waits on a low ``bi_ready``, dropped and counted in ``ACK_DROPS``, and the entry freed only by the real acknowledges
+     - pass on the RTL of commit 69a8e43, fails with entry 0 marked sent at allocation
 
 Results
 -------
@@ -102,7 +105,7 @@ Results
      - 2,557 bits through all eight chains, no error
      - ``make scan-shift`` on the placed database of run 001
 
-Six mutants survive the run of commit 69a8e43 (``signoff --only lock,design,bench,mutants,coverage``). Two change how a re-parked request records its wait (``rtl/sf_issue.sv``, ``update_wait_free`` and ``park_wait_leave``), with no effect at the ports in any run. One changes the reset value of one release-order bit (``lower_first`` of one pair in ``sf_bi_release``), which only moves one back-invalidation by a cycle. One moves the monitor's clearing later in the initialization walk, which still clears every word. One drops a bit of class 3's halving count, which would need a second saturation of 65,536 lookups and does not fit the bench's time. One marks tracker entry 0 as sent when it is allocated (``sent_q`` in ``sf_tracker``). That flag only keeps an acknowledge from counting before its back-invalidation has gone out, and the bench's cores acknowledge only what they received, so no run shows it; a directed run with an early or duplicated acknowledge would, and it is not written yet. No better test has been written for any of the six, and they stand as listed weaknesses. The two lines left uncovered are a re-park while the next parking entry is busy and the test-mode reset bypass.
+Six mutants survive the run of commit 69a8e43 (``signoff --only lock,design,bench,mutants,coverage``). Two change how a re-parked request records its wait (``rtl/sf_issue.sv``, ``update_wait_free`` and ``park_wait_leave``), with no effect at the ports in any run. One changes the reset value of one release-order bit (``lower_first`` of one pair in ``sf_bi_release``), which only moves one back-invalidation by a cycle. One moves the monitor's clearing later in the initialization walk, which still clears every word. One drops a bit of class 3's halving count, which would need a second saturation of 65,536 lookups and does not fit the bench's time. One marks tracker entry 0 as sent when it is allocated (``sent_q`` in ``sf_tracker``). That flag only keeps an acknowledge from counting before its back-invalidation has gone out, and the bench's cores acknowledge only what they received. The extra run ``early_ack`` now sends an acknowledge before its back-invalidation leaves and fails on that mutant, applied by hand and run with ``make review``. The sign-off mutant run has not been repeated since. No better test has been written for the other five, and they stand as listed weaknesses. The two lines left uncovered are a re-park while the next parking entry is busy and the test-mode reset bypass.
 
 Own checks
 ----------

@@ -1769,6 +1769,125 @@ module sf_review_tb;
         finish_run(1000);
     endtask
 
+    // Acknowledge ahead of its back-invalidation
+
+    task automatic run_early_ack();
+        logic [35:0] x;
+        logic [6:0]  early_id;
+        logic [31:0] data;
+        logic [1:0]  resp;
+        logic [15:0] drops_before;
+        int          drops_seen;
+        int          waited;
+        int          position;
+        ack_t        early;
+        ack_t        late;
+        BiRecord     record;
+        max_cycles = 20000;
+        bring_up();
+        ack_rtt = 40;
+
+        // fill set 200 with class 0 lines, the oldest one shared by cores 4 and 8
+        x = line_of(200, 0);
+        $display("early_ack: filling set 200, line %09h shared by cores 4 and 8", x);
+        send(x, READ_SHARED, 5'd4);
+        send(x, READ_SHARED, 5'd8);
+        for (int t = 1; t < 16; t++) send(line_of(200, t), READ_SHARED, t % 2 ? 5'd8 : 5'd4);
+        wait_idle();
+
+        // displace the line with bi_ready held low, so that its entry stays unsent
+        bi_ready_pct = 0;
+        wait_response(push_request(line_of(200, 50), READ_SHARED, 5'd12));
+        cycles(10);
+        if (!line_held(x)) fail($sformatf("line %09h was not displaced", x));
+        if (!bi_valid) fail("no back-invalidation waiting on the bi_ port");
+        else if (bi_addr !== x || bi_sharers !== 32'h110 || bi_id[5:0] !== 6'd0)
+            fail($sformatf("waiting back-invalidation %02h of %09h sharers %08h, expected index 0, line %09h, sharers 00000110",
+                           bi_id, bi_addr, bi_sharers, x));
+        early_id = bi_id;
+        $display("early_ack: back-invalidation %02h of %09h waiting with bi_ready low", early_id, x);
+        csr_expect(STATUS, {9'h0, 7'(DEPTH), 1'b0, 7'd1, 7'h0, 1'b1}, 32'h007F7F01, OKAY);
+
+        // send core 8's acknowledge before the back-invalidation leaves
+        csr_read(ACK_DROPS, data, resp);
+        drops_before = data[15:0];
+        drops_seen = exp_drops;
+        early = '{id: early_id, core: 5'd8, addr: x, due: cycle};
+        ack_queue.push_back(early);
+        waited = 0;
+        while (exp_drops == drops_seen && waited < 100) begin
+            @(sampled);
+            waited++;
+        end
+        if (exp_drops == drops_seen) fail("early acknowledge was not taken");
+        cycles(8);
+        csr_read(ACK_DROPS, data, resp);
+        if (resp !== OKAY || data[15:0] !== drops_before + 16'd1)
+            fail($sformatf("ACK_DROPS went from %0d to %0d (response %0d) on an acknowledge ahead of its back-invalidation, expected %0d",
+                           drops_before, data[15:0], resp, drops_before + 16'd1));
+        $display("early_ack: acknowledge %02h from core 8 sent ahead of the back-invalidation, ACK_DROPS %0d to %0d",
+                 early_id, drops_before, data[15:0]);
+        csr_expect(STATUS, {9'h0, 7'(DEPTH), 1'b0, 7'd1, 7'h0, 1'b1}, 32'h007F7F01, OKAY);
+
+        // release the back-invalidation
+        bi_ready_pct = 100;
+        waited = 0;
+        while (by_index[0] == null && waited < 200) begin
+            @(sampled);
+            waited++;
+        end
+        if (by_index[0] == null) begin
+            fail("back-invalidation of index 0 did not leave after bi_ready rose");
+            finish_run(18);
+            return;
+        end
+        record = by_index[0];
+        if (record.id !== early_id || record.addr !== x || record.sharers !== 32'h110)
+            fail($sformatf("back-invalidation %02h of %09h sharers %08h, expected %02h of %09h sharers 00000110",
+                           record.id, record.addr, record.sharers, early_id, x));
+        $display("early_ack: back-invalidation %02h left on cycle %0d with sharers %08h", record.id, record.sent,
+                 record.sharers);
+
+        // hold core 8's real acknowledge back until core 4's has been taken
+        position = -1;
+        foreach (ack_queue[i]) begin
+            if (position < 0 && ack_queue[i].id == early_id && ack_queue[i].core == 5'd8) position = i;
+        end
+        if (position < 0) begin
+            fail("no acknowledge from core 8 scheduled for the back-invalidation");
+            finish_run(18);
+            return;
+        end
+        late = ack_queue[position];
+        ack_queue.delete(position);
+        waited = 0;
+        while (record.pending[4] && waited < 200) begin
+            @(sampled);
+            waited++;
+        end
+        if (record.pending[4]) fail("core 4's acknowledge was not taken");
+        cycles(8);
+        csr_read(STATUS, data, resp);
+        if (resp !== OKAY || data[14:8] !== 7'd1)
+            fail($sformatf("STATUS shows %0d entries in use after core 4's acknowledge, expected 1 with core 8 pending",
+                           data[14:8]));
+        $display("early_ack: core 4 acknowledged, %0d tracker entries in use with core 8 pending", data[14:8]);
+
+        // send core 8's real acknowledge, which frees the entry
+        late.due = cycle;
+        ack_queue.push_back(late);
+        waited = 0;
+        while (!record.freed && waited < 200) begin
+            @(sampled);
+            waited++;
+        end
+        if (!record.freed) fail("core 8's acknowledge was not taken");
+        cycles(8);
+        csr_expect(STATUS, {9'h0, 7'(DEPTH), 1'b0, 7'd0, 7'h0, 1'b1}, 32'h007F7F01, OKAY);
+        $display("early_ack: core 8 acknowledged, entry 0 freed on cycle %0d", record.freed_at);
+        finish_run(18);
+    endtask
+
     // Top level
 
     initial begin
@@ -1812,7 +1931,7 @@ module sf_review_tb;
         join_none
 
         case (test)
-            "reset_edges", "replay_order", "entry_class", "capped_class": bench_ready = 1;
+            "reset_edges", "replay_order", "entry_class", "capped_class", "early_ack": bench_ready = 1;
             default: begin
                 fail($sformatf("unknown test %s", test));
                 $display("BENCH FAIL");
@@ -1844,6 +1963,11 @@ module sf_review_tb;
     initial begin
         wait (bench_ready);
         if (test == "capped_class") run_capped_class();
+    end
+
+    initial begin
+        wait (bench_ready);
+        if (test == "early_ack") run_early_ack();
     end
 
 endmodule

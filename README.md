@@ -40,7 +40,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | --- | --- |
 | `make ci` | The test command that CI runs: sign-off of lock, design, bench, mutants and coverage, then the flow through placement with its own checks and `signoff run --early` |
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
-| `make review` | Builds the directed review-case bench and runs its four runs, `capped_class` among them, which fails |
+| `make review` | Builds the directed review-case bench and runs its five runs, `capped_class` among them, which fails |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make report-place` | Timing, size and threshold-voltage share of the placed design |

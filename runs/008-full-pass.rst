@@ -86,4 +86,47 @@ On the globally routed database, ``signoff run --only gatesim,size -D stage=5_1_
 Detailed route
 --------------
 
+Detailed routing started at 12 threads at 16:50 and was slower than run 007's at the same thread count (48.0 against 22.8 minutes for the first pass, 69.4 against 28.8 for the second). The cause was not found. The M2 end-of-line keep-outs again led:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (min)
+     - Peak memory (GB)
+   * - 0
+     - 27,417
+     - 48.0
+     - 33.6
+   * - 1
+     - 4,032 (M2 end-of-line keep-out 1,521)
+     - 69.4
+     - 35.5
+   * - 2
+     - 2,672
+     - 45.6
+     - 35.5
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    108      0     38      0     22      0      2
+   EOL                  0    324      0     50      0     45      0      4      0      4      0
+   Metal Spacing       59     68      0    520      0     84      0      7      0     11      0
+   Recheck              6    243      0    168      0     15      0      0      0      0      0
+   Short                0    162      4     90      2     68      0      0      0      1      0
+   eolKeepOut           0   1521      0    185      0    188      0     18      0     15      0
+
+(after pass 1)
+
+At the rate of these passes the route would not end, with fill, the final report, the GDS and a sign-off run after it, within the session, which ended during the fourth pass. No routed database, GDS or ``make signoff`` verdict exists for run 008. The global-route database stays in the build folder, from which the next attempt starts detailed routing.
+
+What is open
+------------
+
+- Detailed routing, GDS and one ``make signoff`` verdict on the routed layout.
+- ``clk`` insertion delay (504.8 ps at SS against 350 ps) and ``ctl_clk`` (421.0 ps against 420 ps) on the tree database, listed in ``signoff/pending``.
+- The port register skew on ``clk``, cured in a trial by the SRAM clock buffer placement that the tree stage now uses, not yet in a full run.
+- The ECO stage (``make eco``) is written and has not run.
 

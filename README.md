@@ -8,7 +8,7 @@ The picture shows the placed design of run 006: tag macros in two rows with thei
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and was in detailed routing at the time of writing (27,417 violations after the first pass). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. No routed database or GDS of run 008 exists yet, so routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and reached the fourth detailed-route pass before the session ended (27,417, 4,032 and 2,672 violations after the first three). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. No routed database or GDS of run 008 exists yet, so routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |

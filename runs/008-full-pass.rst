@@ -86,7 +86,7 @@ On the globally routed database, ``signoff run --only gatesim,size -D stage=5_1_
 Detailed route
 --------------
 
-Detailed routing started at 12 threads at 16:50 and was slower than run 007's at the same thread count (48.0 against 22.8 minutes for the first pass, 69.4 against 28.8 for the second). The cause was not found. The M2 end-of-line keep-outs again led:
+Detailed routing started at 12 threads at 16:50 and was slower than run 007's at the same thread count (48.0 against 22.8 minutes for the first pass, 69.4 against 28.8 for the second). The cause was not found. The M2 end-of-line keep-outs again led, and the route then converged to no violation after eight passes, in 3 h 36 min, with a peak of 35.5 GB:
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +94,24 @@ Detailed routing started at 12 threads at 16:50 and was slower than run 007's at
    * - Pass
      - Violations
      - Time (min)
-     - Peak memory (GB)
    * - 0
      - 27,417
      - 48.0
-     - 33.6
    * - 1
      - 4,032 (M2 end-of-line keep-out 1,521)
      - 69.4
-     - 35.5
    * - 2
      - 2,672
      - 45.6
-     - 35.5
+   * - 3
+     - 80
+     - 23.2
+   * - 4 to 6
+     - 7, 6, 6
+     - 7.4
+   * - 7
+     - 0
+     - 19.7
 
 .. code-block:: text
 
@@ -120,12 +125,19 @@ Detailed routing started at 12 threads at 16:50 and was slower than run 007's at
 
 (after pass 1)
 
-At the rate of these passes the route would not end, with fill, the final report, the GDS and a sign-off run after it, within the session, which ended during the fourth pass. No routed database, GDS or ``make signoff`` verdict exists for run 008. The global-route database stays in the build folder, from which the next attempt starts detailed routing.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Elapsed time: 3:36:30[h:]min:sec. CPU time: user 109775.03 sys 2319.44 (862%). Peak memory: 36341788KB.
+
+The routed database (``5_2_route.odb``) was written at the end of the session, and the session ended during the fill and final report steps. No GDS, final extraction or ``make signoff`` verdict exists for run 008. The routed database stays in the build folder, from which the next attempt continues with the fill, the final report and the GDS.
 
 What is open
 ------------
 
-- Detailed routing, GDS and one ``make signoff`` verdict on the routed layout.
+- Fill, final report, GDS and one ``make signoff`` verdict on the routed layout.
 - ``clk`` insertion delay (504.8 ps at SS against 350 ps) and ``ctl_clk`` (421.0 ps against 420 ps) on the tree database, listed in ``signoff/pending``.
 - The port register skew on ``clk``, cured in a trial by the SRAM clock buffer placement that the tree stage now uses, not yet in a full run.
 - The ECO stage (``make eco``) is written and has not run.

@@ -118,12 +118,12 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 007-full-pass.rst
    * - 008
      - 69a8e43
-     - detailed route, three passes, stopped with the session
+     - detailed route, eight passes, no violation; fill and GDS not run
      - -30.3 (global route, flow's mode)
      - -82.4
      - -13.7 (global route)
      - 0
-     - 2,672 router violations after the third pass
+     - 0 router violations, 0 antenna violations
      - 82,887 after the tree
      - 11,591 after the tree
      - 008-full-pass.rst

@@ -8,7 +8,7 @@ The picture shows the placed design of run 006: tag macros in two rows with thei
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and reached the fourth detailed-route pass before the session ended (27,417, 4,032 and 2,672 violations after the first three). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. No routed database or GDS of run 008 exists yet, so routing, antenna, power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and a detailed route that converged to no violation and no antenna violation after eight passes (3 h 36 min at 12 threads). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. The fill, the final report and the GDS had not run when the session ended, so power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,7 +28,7 @@ The design is not signed off. The RTL is frozen (see the plan, section RTL freez
 | RTL against netlist, equivalence, structure, crossings | pass | pass on the tree database; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `signoff --only rtl,equiv,structure,crossings -D stage=4_cts` |
 | Gate-level simulation | the bench passes on the synthesized and final netlists | pass on the synthesized and the globally routed netlist (22 of 22 items) | run 008, `signoff --only gatesim,size -D stage=5_1_grt` |
 | Static IR drop | at most 3% per rail | not yet run | |
-| DRC and LVS | clean | not yet run | |
+| DRC and LVS | clean | not yet run; the detailed route ended with 0 router and 0 antenna violations | run 008 |
 
 ## Tools
 

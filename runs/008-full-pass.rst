@@ -132,12 +132,16 @@ Detailed routing started at 12 threads at 16:50 and was slower than run 007's at
    [INFO ANT-0001] Found 0 pin violations.
    Elapsed time: 3:36:30[h:]min:sec. CPU time: user 109775.03 sys 2319.44 (862%). Peak memory: 36341788KB.
 
-The routed database (``5_2_route.odb``) was written at the end of the session, and the session ended during the fill and final report steps. No GDS, final extraction or ``make signoff`` verdict exists for run 008. The routed database stays in the build folder, from which the next attempt continues with the fill, the final report and the GDS.
+The fill and the flow's final report then ran (``6_final.odb``, ``6_final.spef``, 9 minutes). The session ended while the GDS was being written, so no GDS or ``make signoff`` verdict exists for run 008, and the final report's timing was not read. The routed database stays in the build folder, from which the next attempt continues with the GDS.
+
+The picture is the final report's own image of the routed database (``final_routing.webp.png`` from the flow's final report step, copied unchanged):
+
+.. image:: 008-routed.png
 
 What is open
 ------------
 
-- Fill, final report, GDS and one ``make signoff`` verdict on the routed layout.
+- The GDS and one ``make signoff`` verdict on the routed layout.
 - ``clk`` insertion delay (504.8 ps at SS against 350 ps) and ``ctl_clk`` (421.0 ps against 420 ps) on the tree database, listed in ``signoff/pending``.
 - The port register skew on ``clk``, cured in a trial by the SRAM clock buffer placement that the tree stage now uses, not yet in a full run.
 - The ECO stage (``make eco``) is written and has not run.

@@ -118,7 +118,7 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 007-full-pass.rst
    * - 008
      - 69a8e43
-     - detailed route, eight passes, no violation; fill and GDS not run
+     - detailed route (eight passes, no violation), fill and final report; GDS not written
      - -30.3 (global route, flow's mode)
      - -82.4
      - -13.7 (global route)

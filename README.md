@@ -2,13 +2,13 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Placed layout](runs/006-placed.png)
+![Routed layout](runs/008-routed.png)
 
-The picture shows the placed design of run 006: tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, and the spine between the rows, spread into the north-east corner.
+The picture is the flow's final report image of run 008's routed database. As placed in run 006, the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, and the spine between the rows, spread into the north-east corner.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and a detailed route that converged to no violation and no antenna violation after eight passes (3 h 36 min at 12 threads). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. The fill, the final report and the GDS had not run when the session ended, so power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and a detailed route that converged to no violation and no antenna violation after eight passes (3 h 36 min at 12 threads). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. The fill and the final report ran, but the GDS had not been written when the session ended, so power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |

@@ -4,7 +4,7 @@
 
 ![Routed layout](runs/008-routed.png)
 
-The picture is the flow's final report image of run 008's routed database. As placed in run 006, the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, and the spine between the rows, spread into the north-east corner.
+The picture is the flow's final report image of run 008's routed database. It shows the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, and the spine between the rows, spread into the north-east corner.
 
 ## Status
 

@@ -132,17 +132,88 @@ Detailed routing started at 12 threads at 16:50 and was slower than run 007's at
    [INFO ANT-0001] Found 0 pin violations.
    Elapsed time: 3:36:30[h:]min:sec. CPU time: user 109775.03 sys 2319.44 (862%). Peak memory: 36341788KB.
 
-The fill and the flow's final report then ran (``6_final.odb``, ``6_final.spef``, 9 minutes). The session ended while the GDS was being written, so no GDS or ``make signoff`` verdict exists for run 008, and the final report's timing was not read. The routed database stays in the build folder, from which the next attempt continues with the GDS.
+The fill and the flow's final report then ran (``6_final.odb``, ``6_final.spef``, 9 minutes). The session ended while the GDS was being written; the next session wrote it with ``make finish`` from the saved database (under two minutes, no earlier stage ran again).
 
 The picture is the final report's own image of the routed database (``final_routing.webp.png`` from the flow's final report step, copied unchanged):
 
 .. image:: 008-routed.png
 
+Sign-off
+--------
+
+``make signoff`` then ran on the routed layout, its nine steps side by side (logs in ``build/signoff_steps``). Six passed and three failed:
+
+.. code-block:: text
+
+   signoff: make views passed
+   signoff: make full-signoff failed
+   signoff: make clock-report-final failed
+   signoff: make check-floorplan passed
+   signoff: make check-vt passed          (8193 of 85900 cells are SLVT (9.5%), limit 25%)
+   signoff: make scan-shift passed        (2550 bits compared over 8 chains)
+   signoff: make xcheck passed
+   signoff: make picture passed
+
+The sign-off command, ``signoff run signoff/sf_slice.toml -j 12`` (2,315 s):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, bench, grid, crossings, coverage, equiv, lvs,
+         parasitics, corners, gatesim, macros, power, exceptions, constrained, sdc, rtl, mutants,
+         routing, goals
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func/SS: 255 pins over; worst _077298_/A1 0.3879 ns (at most 0.32)
+         fail slew/func/FF: 138 pins over; worst _084371_/B 0.4014 ns (at most 0.32)
+   FAIL  slack        50 of 54 items passed
+         fail setup/func/SS: -0.084328 ns, g_bank[0].g_chan[0].u_tag_channel.init_active$_SDFF_PN1_/QN
+              to u_monitor.g_class[3].u_sram_mon.u_ram/wd_in[103]; 530 of 23975 endpoints miss, by 11.85 ns in all
+         fail hold/func/FF: -0.013648 ns, g_bank[1].g_chan[3].u_tag_channel.captured_entry[110]$_SDFF_PN0_/QN
+              to g_bank[1].g_chan[3].u_tag_channel.u_sram_even.u_ram/wd_in[110]; 56 of 23975 endpoints miss
+   FAIL  clocks       15 of 18 items passed
+         fail port_skew/func/SS/clk: 0.08437 ns (at most 0.05555), u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_/CLK
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 5.699 % (at most 3), 35.9 mV at sram_clock_buffer_18 (38.07, 2.43)
+         fail drop/VSS: 4.8789 % (at most 3), 30.7 mV at u_monitor.g_class[0].u_sram_mon.u_ram (18.785, 25.896)
+   FAIL  drc          3 of 5 items passed
+         fail rule/M6.W.2: 179 of 'Max. vertical width of M6 : 640nm' at (277.86, 146.16) ... and 176 more
+         fail rule/V7.M7.EN.1: 81 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+         note: the deck ran on 160 of the die's 800 windows
+   ERROR record       runs/signoff.csv has no row for sf_slice: run once with --record, and commit it
+   figures: synth_cells=70405 cell_area_um2=11823 wire_length_um=1.2424e+06 power_mw=181.29
+            setup_slack_ns=-0.084328 hold_slack_ns=-0.013648 timed_endpoints=72432
+   SIGNOFF FAIL sf_slice (not signed off): 23 passed; failed: ir, drc, slack, clocks, electrical, record;
+         not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hold shown for ``func`` is the same in ``shift`` and ``capture``; the slew misses are the same in all three modes (113 pins at TT).
+
+Diagnosis, from the reports in ``build/signoff_full``:
+
+- Setup: the worst path leaves the tag channel's ``init_active`` register through a buffer tree of eight levels to all four monitor SRAMs' data inputs. Its last stage is a hold buffer, ``hold30276`` (BUFx2), driving 42.5 fF to four SRAMs with a slew of 273 ps: 127 ps on that stage alone. The global-route repair had seen -30.3 ps on another path; the extracted wires of the detailed route made these SRAM data nets slower.
+- Slew: the same weak drivers on long nets after routing. The flow repairs slew with the global route's estimate, which the routed wires exceed.
+- Hold: 56 endpoints at FF, all at SRAM data inputs, at most 13.6 ps short.
+- Port skew: the reset synchronizer's first stage hangs on the branch net that carried five SRAM clock buffers (see the clock tree section). The routed layout reads +84.4 ps at SS against 55.6 ps.
+- IR drop: the average drop is 13.7 mV on VDD (2.2%) and the drop exceeds 18.9 mV over most of the SRAM rows. The M8 and M9 straps, 1.6 um wide with one strap of each rail every 20 um, are 8% metal for each rail, at 0.401 ohm a square in the sign-off extraction. The lower straps reached M8 only through vias stacked from M5 every 20 um, through narrow M6 and M7 pads.
+- DRC: the markers of both rules lie where those stacked vias stand, at crossings of an M5 strap and an M8 strap of the same rail (for example (277.86, 146.16): the VSS strap at x = 277.8 um and the VSS M8 strap from 145.36 to 146.96 um). Their M6 pads are as tall as the 1.6 um M8 strap, over the 640 nm limit, and their M7 pads are as wide as the 0.12 um M5 strap, too narrow to enclose the V7 cuts.
+- Record: the command compares each run's figures with ``runs/signoff.csv``, which the project had not yet written.
+
+``make clock-report-final`` (the project's own insertion and skew report, on the routed database with the final extraction):
+
+.. code-block:: text
+
+   clock_report: ctl_clk 236 sinks (0 SRAMs), insertion 391.5 ps at u_csr.rdata_q[7]$_SDFF_PN0_/CLK, mean 335.2 ps, cap 420 ps   (SS)
+   clock_report: clk 10040 sinks (22 SRAMs), insertion 529.0 ps at g_bank[1].g_chan[3].u_tag_channel.u_sram_even.u_ram/clk, mean 356.9 ps, cap 350 ps   (SS)
+   clock_report: clk 372 port registers, farthest +84.2 ps from the mean at u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_, window 55.6 ps   (SS)
+   clock_report: clk 10040 sinks (22 SRAMs), insertion 391.8 ps, mean 244.8 ps, cap 350 ps   (FF)
+   clock_report: clk 372 port registers, farthest +75.5 ps from the mean at u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_   (FF)
+
+With the extracted wires, ``ctl_clk`` now meets its cap (391.5 ps against 420 ps); ``clk`` misses it at both corners.
+
+Every miss is listed in ``signoff/pending`` with these figures.
+
 What is open
 ------------
 
-- The GDS and one ``make signoff`` verdict on the routed layout.
-- ``clk`` insertion delay (504.8 ps at SS against 350 ps) and ``ctl_clk`` (421.0 ps against 420 ps) on the tree database, listed in ``signoff/pending``.
-- The port register skew on ``clk``, cured in a trial by the SRAM clock buffer placement that the tree stage now uses, not yet in a full run.
-- The ECO stage (``make eco``) is written and has not run.
-
+- Timing, slew and port skew: the ECO stage (``make eco``) repairs them on this routed database.
+- IR drop and the two DRC rules: both need a new power grid, which changes the floorplan stage, and so a new full run.
+- ``clk`` insertion delay (529.0 ps at SS against 350 ps).
+- The command's record of figures (``runs/signoff.csv``).

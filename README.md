@@ -8,27 +8,27 @@ The picture is the flow's final report image of run 008's routed database. It sh
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder through synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, and a global route with no overflow, and a detailed route that converged to no violation and no antenna violation after eight passes (3 h 36 min at 12 threads). On its tree database the sign-off command's netlist checks pass, `rtl` among them, and its source checks pass on the same commit. The fill and the final report ran, but the GDS had not been written when the session ended, so power, IR drop, DRC, LVS and timing with extracted parasitics have not run, and `make signoff` has not yet run to a verdict. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder to GDS: synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, a global route with no overflow, and a detailed route that converged to no violation and no antenna violation. `make signoff` then ran to a verdict on the routed layout: the sign-off command passed 23 checks, LVS, equivalence, the RTL comparison, gate-level simulation, crossings, power and routing among them, and failed six: setup and hold, slew, port skew, IR drop, two DRC rules of the power grid, and the record of figures (SIGNOFF FAIL). The scan shift, four-state, SLVT and floorplan checks passed; the clock report failed on `clk` insertion delay and port skew. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -30.3 ps after the global-route repair, in the flow's mode, on the divider's scan enable, which no sign-off mode times at this clock | run 008 |
-| Hold | 8 ps uncertainty at SS and FF | -13.7 ps after the global-route repair in the flow's mode; +10.0 ps after the tree in shift and capture | run 008 |
-| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 504.8 ps and 421.0 ps at SS on the tree database: missed | run 008 |
-| Port registers | within 55.6 ps of the mean arrival on clk | +91.5 ps at SS on the tree database: missed; +45.9 ps with the SRAM clock buffers moved beside their leaves (trial) | run 008 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -84.3 ps in `func` at SS with extracted parasitics, 530 of 23,975 endpoints: missed | run 008, `make signoff` |
+| Hold | 8 ps uncertainty at SS and FF | -13.6 ps at FF in every mode, 56 endpoints at SRAM data inputs: missed | run 008, `make signoff` |
+| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 529.0 ps on clk: missed; 391.5 ps on ctl_clk, at SS on the routed layout | run 008, `make clock-report-final` |
+| Port registers | within 55.6 ps of the mean arrival on clk | +84.4 ps at SS: missed; +45.9 ps with the SRAM clock buffers moved beside their leaves (trial on the tree database) | run 008, `make signoff` |
 | Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 69a8e43 |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 69a8e43 |
 | Request to response | at most 6 cycles | 5 cycles, both arrival parities | bench `workload`, commit 69a8e43 |
-| Placed cells | about 50,000 | 73,518 after placement, 82,887 after the tree (the planned size is corrected, see run 001) | run 008 |
+| Placed cells | about 50,000 | 73,518 after placement, 82,887 after the tree, 85,900 routed with fill excluded (the planned size is corrected, see run 001) | run 008 |
 | Starting utilization | 53% at about 1.3:1 | 54.0%, core 310.8 x 239.0 um, 1.301:1 | run 001 |
-| SLVT share | at most 25% of cells | 9.3% after the tree | run 008 |
+| SLVT share | at most 25% of cells | 9.5% of 85,900 cells | run 008, `make check-vt` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 90% (18 of 20) | `signoff --only mutants`, commit 69a8e43 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 69a8e43 |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
-| RTL against netlist, equivalence, structure, crossings | pass | pass on the tree database; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `signoff --only rtl,equiv,structure,crossings -D stage=4_cts` |
-| Gate-level simulation | the bench passes on the synthesized and final netlists | pass on the synthesized and the globally routed netlist (22 of 22 items) | run 008, `signoff --only gatesim,size -D stage=5_1_grt` |
-| Static IR drop | at most 3% per rail | not yet run | |
-| DRC and LVS | clean | not yet run; the detailed route ended with 0 router and 0 antenna violations | run 008 |
+| RTL against netlist, equivalence, structure, crossings | pass | pass on the routed layout; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `make signoff` |
+| Gate-level simulation | the bench passes on the synthesized and final netlists | pass (22 of 22 items) | run 008, `make signoff` |
+| Static IR drop | at most 3% per rail | 5.70% on VDD, 4.88% on VSS: missed | run 008, `make signoff` |
+| DRC and LVS | clean | LVS pass; DRC: 179 and 81 markers of two rules at the power grid's stacked vias in 160 of 800 windows: missed | run 008, `make signoff` |
 
 ## Tools
 

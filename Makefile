@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 
-.PHONY: synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture
+.PHONY: bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture
 
 synth:
 	$(ORFS) synth
@@ -67,6 +67,27 @@ eco: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+
+# Supply bump points of the sign-off configuration, from the M9 straps of the
+# power grid. Run it after a change of flow/pdn.tcl, and commit the result.
+bumps: $(RESULTS)/2_floorplan.odb
+	BUMP_ODB=$(RESULTS)/2_floorplan.odb BUMP_TOML_IN=signoff/sf_slice.toml BUMP_TOML_OUT=signoff/sf_slice.toml \
+		openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+# Static IR drop of the grid that flow/pdn.tcl builds, judged by the sign-off
+# command on another run's routed database with its grid replaced, before a
+# full run. The signal wires stay as they were routed.
+GRID_SOURCE ?= $(RESULTS)/6_final.odb
+GRID_RESULTS := $(BUILD)/results/asap7/sf_slice/gridtrial
+grid-trial:
+	mkdir -p $(GRID_RESULTS) build/grid
+	GRID_SOURCE_ODB=$(GRID_SOURCE) GRID_TRIAL_ODB=$(GRID_RESULTS)/6_final.odb \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(BUILD) FLOW_VARIANT=gridtrial NUM_CORES=4 \
+		run RUN_SCRIPT=$(CURDIR)/scripts/grid_trial.tcl RUN_LOG_NAME_STEM=grid_trial
+	BUMP_ODB=$(GRID_RESULTS)/6_final.odb BUMP_TOML_IN=signoff/sf_slice.toml BUMP_TOML_OUT=build/grid/sf_slice.toml \
+		openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+	signoff run build/grid/sf_slice.toml --only ir -D variant=gridtrial -j 4 --out build/signoff_gridtrial
 
 # Insertion delay and port register skew of the built tree, one corner at a time
 # CLOCK_SPEF=file reads extracted parasitics in place of the placement estimate.

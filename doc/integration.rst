@@ -84,7 +84,7 @@ The block is closed against revision B's tighter request and response budgets, s
 Supplies
 --------
 
-The block's supply pins are its M9 straps, VDD and VSS. Signals use M1 to M7 only, so you can route over the block on M8 and M9 where the straps leave room. The static IR drop limit of 3% per rail is shared between the block and the level above it, since their drops add.
+The block's supply pins are its M9 straps, VDD and VSS, 1.8 um wide, one of each rail every 6 um (VSS 3 um from VDD). They fill 60% of M9 and the M8 straps beneath fill 60% of M8, so little room is left to route over the block. The drop analysis assumes a bump for each rail every 40 um across and 50 um up (see the plan, section Power). The static IR drop limit of 3% per rail is shared between the block and the level above it, since their drops add.
 
 Test
 ----

@@ -178,7 +178,7 @@ Utilization here is standard-cell plus macro area over core area, as the sign-of
 * Bank 1 sits along the north edge and bank 0 along the south, flush with the core edges, with the spine between them. The rows are oriented so that the read-data end of every macro's pin edge faces the spine.
 * The victim select sits in the middle of the spine, so that no channel is more than about 120 um of wire from it. The rank macros sit at the west end of each row beside the spine. The four monitor macros form a 2 x 2 block in the south-west, near the control registers and the AXI4-Lite pins.
 * The request and response port registers are placed against the west pins. The back-invalidate and acknowledge port registers and the release logic are placed in the macro-free north-east corner, within about 60 um of both the east pins (revision A) and the north pins (revision B).
-* Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+* Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, M7 straps that join M6 to M8 with via arrays, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Each rail has an M8 and an M9 strap every 6 um, 1.8 um wide.
 * The clock enters on the south edge. The tree is built with clock wires on M5 to M7, and the macros' clock pins are hung on the register tree so that they are not clocked early.
 
 Timing budget
@@ -191,7 +191,9 @@ The port budgets leave, after the 33 ps setup uncertainty, 678 ps for request in
 Power
 -----
 
-The macros draw 102 mW under the stated assumption (80 + 6 + 16). The static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The M8 and M9 mesh is sized for that, with the logic's own power from the sustained workload.
+The macros draw 102 mW under the stated assumption (80 + 6 + 16). The static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The sign-off command's drop analysis takes the supply at bumps: each rail has one every 40 um across and 50 um up, the rails offset by 20 um and 25 um, and a bump's 16 um pad feeds every M9 strap of its rail under it (``make bumps`` writes these points into the sign-off configuration from the grid).
+
+The first grid, with 1.6 um M8 and M9 straps every 20 um for each rail and vias stacked from M5 to M8, dropped 5.70% on VDD and 4.88% on VSS in run 008's sign-off, with 181.3 mW in all, and its stacked vias broke two DRC rules. The mesh layers are 0.401 ohm a square in the sign-off extraction, so the grid was rebuilt with 60% of M8 and M9 in straps (the deck allows no strap over 2 um wide and asks for 1 um beside a wide one) and with M7 straps in place of the stacked vias. On run 008's routed database with only the grid replaced (``make grid-trial``), the drop is 0.94% on VDD and 1.30% on VSS, which leaves the level above the rest of the 3%.
 
 RTL freeze
 ----------

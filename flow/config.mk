@@ -71,7 +71,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Timing repair
+# Run 008's repair against the global route's wire estimate left 255 pins over
+# the 320 ps slew limit (up to 401 ps) and setup at -84.3 ps with the routed
+# wires, against -30.3 ps at global route. Repair leaves room for both.
 export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN        = 20
 export TNS_END_PERCENT    = 100
 
 # Clock tree

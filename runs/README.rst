@@ -127,3 +127,25 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 82,887 after the tree
      - 11,591 after the tree
      - 008-full-pass.rst
+   * - 008
+     - ab41c17
+     - GDS and make signoff (SIGNOFF FAIL; 23 checks pass, LVS among them)
+     - -84.3 (extracted, func)
+     - -11,850
+     - -13.6 (FF)
+     - 0
+     - 179 M6.W.2 and 81 V7.M7.EN.1 markers at the grid's stacked vias, in 160 of 800 windows; LVS pass
+     - 85,900
+     - 11,823
+     - 008-full-pass.rst
+   * - 009
+     - see record
+     - new power grid on run 008's routed database, drop analysis only
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - 009-grid-trial.rst

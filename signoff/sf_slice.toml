@@ -93,83 +93,531 @@ modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so each reset port reaches the synchronous reset logic of its registers directly, and the scan multiplexers bypass that logic during shift"
 
 # Supply bumps
-# Each rail has a bump every 40 um across and 50 um up, over one of its M9
-# straps, with the two rails offset by 20 um and 25 um. A bump's 16 um pad
-# feeds its strap at three points.
+# Written by scripts/bump_sources.tcl (make bumps) from the grid's M9 straps.
+# Each rail has a bump every 40 um across and 50 um up, the two rails offset
+# by 20 um and 25 um. A bump's 16 um pad feeds each M9 strap of its rail
+# that lies under it, at three points 6 um apart.
 [power]
 sources.VDD = [
-    ["M9", 9.36, 19.0], ["M9", 9.36, 25.0], ["M9", 9.36, 31.0],
-    ["M9", 9.36, 69.0], ["M9", 9.36, 75.0], ["M9", 9.36, 81.0],
-    ["M9", 9.36, 119.0], ["M9", 9.36, 125.0], ["M9", 9.36, 131.0],
-    ["M9", 9.36, 169.0], ["M9", 9.36, 175.0], ["M9", 9.36, 181.0],
-    ["M9", 9.36, 219.0], ["M9", 9.36, 225.0], ["M9", 9.36, 231.0],
-    ["M9", 49.36, 19.0], ["M9", 49.36, 25.0], ["M9", 49.36, 31.0],
-    ["M9", 49.36, 69.0], ["M9", 49.36, 75.0], ["M9", 49.36, 81.0],
-    ["M9", 49.36, 119.0], ["M9", 49.36, 125.0], ["M9", 49.36, 131.0],
-    ["M9", 49.36, 169.0], ["M9", 49.36, 175.0], ["M9", 49.36, 181.0],
-    ["M9", 49.36, 219.0], ["M9", 49.36, 225.0], ["M9", 49.36, 231.0],
-    ["M9", 89.36, 19.0], ["M9", 89.36, 25.0], ["M9", 89.36, 31.0],
-    ["M9", 89.36, 69.0], ["M9", 89.36, 75.0], ["M9", 89.36, 81.0],
-    ["M9", 89.36, 119.0], ["M9", 89.36, 125.0], ["M9", 89.36, 131.0],
-    ["M9", 89.36, 169.0], ["M9", 89.36, 175.0], ["M9", 89.36, 181.0],
-    ["M9", 89.36, 219.0], ["M9", 89.36, 225.0], ["M9", 89.36, 231.0],
-    ["M9", 129.36, 19.0], ["M9", 129.36, 25.0], ["M9", 129.36, 31.0],
-    ["M9", 129.36, 69.0], ["M9", 129.36, 75.0], ["M9", 129.36, 81.0],
-    ["M9", 129.36, 119.0], ["M9", 129.36, 125.0], ["M9", 129.36, 131.0],
-    ["M9", 129.36, 169.0], ["M9", 129.36, 175.0], ["M9", 129.36, 181.0],
-    ["M9", 129.36, 219.0], ["M9", 129.36, 225.0], ["M9", 129.36, 231.0],
-    ["M9", 169.36, 19.0], ["M9", 169.36, 25.0], ["M9", 169.36, 31.0],
-    ["M9", 169.36, 69.0], ["M9", 169.36, 75.0], ["M9", 169.36, 81.0],
-    ["M9", 169.36, 119.0], ["M9", 169.36, 125.0], ["M9", 169.36, 131.0],
-    ["M9", 169.36, 169.0], ["M9", 169.36, 175.0], ["M9", 169.36, 181.0],
-    ["M9", 169.36, 219.0], ["M9", 169.36, 225.0], ["M9", 169.36, 231.0],
-    ["M9", 209.36, 19.0], ["M9", 209.36, 25.0], ["M9", 209.36, 31.0],
-    ["M9", 209.36, 69.0], ["M9", 209.36, 75.0], ["M9", 209.36, 81.0],
-    ["M9", 209.36, 119.0], ["M9", 209.36, 125.0], ["M9", 209.36, 131.0],
-    ["M9", 209.36, 169.0], ["M9", 209.36, 175.0], ["M9", 209.36, 181.0],
-    ["M9", 209.36, 219.0], ["M9", 209.36, 225.0], ["M9", 209.36, 231.0],
-    ["M9", 249.36, 19.0], ["M9", 249.36, 25.0], ["M9", 249.36, 31.0],
-    ["M9", 249.36, 69.0], ["M9", 249.36, 75.0], ["M9", 249.36, 81.0],
-    ["M9", 249.36, 119.0], ["M9", 249.36, 125.0], ["M9", 249.36, 131.0],
-    ["M9", 249.36, 169.0], ["M9", 249.36, 175.0], ["M9", 249.36, 181.0],
-    ["M9", 249.36, 219.0], ["M9", 249.36, 225.0], ["M9", 249.36, 231.0],
-    ["M9", 289.36, 19.0], ["M9", 289.36, 25.0], ["M9", 289.36, 31.0],
-    ["M9", 289.36, 69.0], ["M9", 289.36, 75.0], ["M9", 289.36, 81.0],
-    ["M9", 289.36, 119.0], ["M9", 289.36, 125.0], ["M9", 289.36, 131.0],
-    ["M9", 289.36, 169.0], ["M9", 289.36, 175.0], ["M9", 289.36, 181.0],
-    ["M9", 289.36, 219.0], ["M9", 289.36, 225.0], ["M9", 289.36, 231.0],
+    ["M9", 7.160, 19.0],
+    ["M9", 7.160, 25.0],
+    ["M9", 7.160, 31.0],
+    ["M9", 13.160, 19.0],
+    ["M9", 13.160, 25.0],
+    ["M9", 13.160, 31.0],
+    ["M9", 7.160, 69.0],
+    ["M9", 7.160, 75.0],
+    ["M9", 7.160, 81.0],
+    ["M9", 13.160, 69.0],
+    ["M9", 13.160, 75.0],
+    ["M9", 13.160, 81.0],
+    ["M9", 7.160, 119.0],
+    ["M9", 7.160, 125.0],
+    ["M9", 7.160, 131.0],
+    ["M9", 13.160, 119.0],
+    ["M9", 13.160, 125.0],
+    ["M9", 13.160, 131.0],
+    ["M9", 7.160, 169.0],
+    ["M9", 7.160, 175.0],
+    ["M9", 7.160, 181.0],
+    ["M9", 13.160, 169.0],
+    ["M9", 13.160, 175.0],
+    ["M9", 13.160, 181.0],
+    ["M9", 7.160, 219.0],
+    ["M9", 7.160, 225.0],
+    ["M9", 7.160, 231.0],
+    ["M9", 13.160, 219.0],
+    ["M9", 13.160, 225.0],
+    ["M9", 13.160, 231.0],
+    ["M9", 43.160, 19.0],
+    ["M9", 43.160, 25.0],
+    ["M9", 43.160, 31.0],
+    ["M9", 49.160, 19.0],
+    ["M9", 49.160, 25.0],
+    ["M9", 49.160, 31.0],
+    ["M9", 55.160, 19.0],
+    ["M9", 55.160, 25.0],
+    ["M9", 55.160, 31.0],
+    ["M9", 43.160, 69.0],
+    ["M9", 43.160, 75.0],
+    ["M9", 43.160, 81.0],
+    ["M9", 49.160, 69.0],
+    ["M9", 49.160, 75.0],
+    ["M9", 49.160, 81.0],
+    ["M9", 55.160, 69.0],
+    ["M9", 55.160, 75.0],
+    ["M9", 55.160, 81.0],
+    ["M9", 43.160, 119.0],
+    ["M9", 43.160, 125.0],
+    ["M9", 43.160, 131.0],
+    ["M9", 49.160, 119.0],
+    ["M9", 49.160, 125.0],
+    ["M9", 49.160, 131.0],
+    ["M9", 55.160, 119.0],
+    ["M9", 55.160, 125.0],
+    ["M9", 55.160, 131.0],
+    ["M9", 43.160, 169.0],
+    ["M9", 43.160, 175.0],
+    ["M9", 43.160, 181.0],
+    ["M9", 49.160, 169.0],
+    ["M9", 49.160, 175.0],
+    ["M9", 49.160, 181.0],
+    ["M9", 55.160, 169.0],
+    ["M9", 55.160, 175.0],
+    ["M9", 55.160, 181.0],
+    ["M9", 43.160, 219.0],
+    ["M9", 43.160, 225.0],
+    ["M9", 43.160, 231.0],
+    ["M9", 49.160, 219.0],
+    ["M9", 49.160, 225.0],
+    ["M9", 49.160, 231.0],
+    ["M9", 55.160, 219.0],
+    ["M9", 55.160, 225.0],
+    ["M9", 55.160, 231.0],
+    ["M9", 85.160, 19.0],
+    ["M9", 85.160, 25.0],
+    ["M9", 85.160, 31.0],
+    ["M9", 91.160, 19.0],
+    ["M9", 91.160, 25.0],
+    ["M9", 91.160, 31.0],
+    ["M9", 85.160, 69.0],
+    ["M9", 85.160, 75.0],
+    ["M9", 85.160, 81.0],
+    ["M9", 91.160, 69.0],
+    ["M9", 91.160, 75.0],
+    ["M9", 91.160, 81.0],
+    ["M9", 85.160, 119.0],
+    ["M9", 85.160, 125.0],
+    ["M9", 85.160, 131.0],
+    ["M9", 91.160, 119.0],
+    ["M9", 91.160, 125.0],
+    ["M9", 91.160, 131.0],
+    ["M9", 85.160, 169.0],
+    ["M9", 85.160, 175.0],
+    ["M9", 85.160, 181.0],
+    ["M9", 91.160, 169.0],
+    ["M9", 91.160, 175.0],
+    ["M9", 91.160, 181.0],
+    ["M9", 85.160, 219.0],
+    ["M9", 85.160, 225.0],
+    ["M9", 85.160, 231.0],
+    ["M9", 91.160, 219.0],
+    ["M9", 91.160, 225.0],
+    ["M9", 91.160, 231.0],
+    ["M9", 127.160, 19.0],
+    ["M9", 127.160, 25.0],
+    ["M9", 127.160, 31.0],
+    ["M9", 133.160, 19.0],
+    ["M9", 133.160, 25.0],
+    ["M9", 133.160, 31.0],
+    ["M9", 127.160, 69.0],
+    ["M9", 127.160, 75.0],
+    ["M9", 127.160, 81.0],
+    ["M9", 133.160, 69.0],
+    ["M9", 133.160, 75.0],
+    ["M9", 133.160, 81.0],
+    ["M9", 127.160, 119.0],
+    ["M9", 127.160, 125.0],
+    ["M9", 127.160, 131.0],
+    ["M9", 133.160, 119.0],
+    ["M9", 133.160, 125.0],
+    ["M9", 133.160, 131.0],
+    ["M9", 127.160, 169.0],
+    ["M9", 127.160, 175.0],
+    ["M9", 127.160, 181.0],
+    ["M9", 133.160, 169.0],
+    ["M9", 133.160, 175.0],
+    ["M9", 133.160, 181.0],
+    ["M9", 127.160, 219.0],
+    ["M9", 127.160, 225.0],
+    ["M9", 127.160, 231.0],
+    ["M9", 133.160, 219.0],
+    ["M9", 133.160, 225.0],
+    ["M9", 133.160, 231.0],
+    ["M9", 163.160, 19.0],
+    ["M9", 163.160, 25.0],
+    ["M9", 163.160, 31.0],
+    ["M9", 169.160, 19.0],
+    ["M9", 169.160, 25.0],
+    ["M9", 169.160, 31.0],
+    ["M9", 175.160, 19.0],
+    ["M9", 175.160, 25.0],
+    ["M9", 175.160, 31.0],
+    ["M9", 163.160, 69.0],
+    ["M9", 163.160, 75.0],
+    ["M9", 163.160, 81.0],
+    ["M9", 169.160, 69.0],
+    ["M9", 169.160, 75.0],
+    ["M9", 169.160, 81.0],
+    ["M9", 175.160, 69.0],
+    ["M9", 175.160, 75.0],
+    ["M9", 175.160, 81.0],
+    ["M9", 163.160, 119.0],
+    ["M9", 163.160, 125.0],
+    ["M9", 163.160, 131.0],
+    ["M9", 169.160, 119.0],
+    ["M9", 169.160, 125.0],
+    ["M9", 169.160, 131.0],
+    ["M9", 175.160, 119.0],
+    ["M9", 175.160, 125.0],
+    ["M9", 175.160, 131.0],
+    ["M9", 163.160, 169.0],
+    ["M9", 163.160, 175.0],
+    ["M9", 163.160, 181.0],
+    ["M9", 169.160, 169.0],
+    ["M9", 169.160, 175.0],
+    ["M9", 169.160, 181.0],
+    ["M9", 175.160, 169.0],
+    ["M9", 175.160, 175.0],
+    ["M9", 175.160, 181.0],
+    ["M9", 163.160, 219.0],
+    ["M9", 163.160, 225.0],
+    ["M9", 163.160, 231.0],
+    ["M9", 169.160, 219.0],
+    ["M9", 169.160, 225.0],
+    ["M9", 169.160, 231.0],
+    ["M9", 175.160, 219.0],
+    ["M9", 175.160, 225.0],
+    ["M9", 175.160, 231.0],
+    ["M9", 205.160, 19.0],
+    ["M9", 205.160, 25.0],
+    ["M9", 205.160, 31.0],
+    ["M9", 211.160, 19.0],
+    ["M9", 211.160, 25.0],
+    ["M9", 211.160, 31.0],
+    ["M9", 205.160, 69.0],
+    ["M9", 205.160, 75.0],
+    ["M9", 205.160, 81.0],
+    ["M9", 211.160, 69.0],
+    ["M9", 211.160, 75.0],
+    ["M9", 211.160, 81.0],
+    ["M9", 205.160, 119.0],
+    ["M9", 205.160, 125.0],
+    ["M9", 205.160, 131.0],
+    ["M9", 211.160, 119.0],
+    ["M9", 211.160, 125.0],
+    ["M9", 211.160, 131.0],
+    ["M9", 205.160, 169.0],
+    ["M9", 205.160, 175.0],
+    ["M9", 205.160, 181.0],
+    ["M9", 211.160, 169.0],
+    ["M9", 211.160, 175.0],
+    ["M9", 211.160, 181.0],
+    ["M9", 205.160, 219.0],
+    ["M9", 205.160, 225.0],
+    ["M9", 205.160, 231.0],
+    ["M9", 211.160, 219.0],
+    ["M9", 211.160, 225.0],
+    ["M9", 211.160, 231.0],
+    ["M9", 247.160, 19.0],
+    ["M9", 247.160, 25.0],
+    ["M9", 247.160, 31.0],
+    ["M9", 253.160, 19.0],
+    ["M9", 253.160, 25.0],
+    ["M9", 253.160, 31.0],
+    ["M9", 247.160, 69.0],
+    ["M9", 247.160, 75.0],
+    ["M9", 247.160, 81.0],
+    ["M9", 253.160, 69.0],
+    ["M9", 253.160, 75.0],
+    ["M9", 253.160, 81.0],
+    ["M9", 247.160, 119.0],
+    ["M9", 247.160, 125.0],
+    ["M9", 247.160, 131.0],
+    ["M9", 253.160, 119.0],
+    ["M9", 253.160, 125.0],
+    ["M9", 253.160, 131.0],
+    ["M9", 247.160, 169.0],
+    ["M9", 247.160, 175.0],
+    ["M9", 247.160, 181.0],
+    ["M9", 253.160, 169.0],
+    ["M9", 253.160, 175.0],
+    ["M9", 253.160, 181.0],
+    ["M9", 247.160, 219.0],
+    ["M9", 247.160, 225.0],
+    ["M9", 247.160, 231.0],
+    ["M9", 253.160, 219.0],
+    ["M9", 253.160, 225.0],
+    ["M9", 253.160, 231.0],
+    ["M9", 283.160, 19.0],
+    ["M9", 283.160, 25.0],
+    ["M9", 283.160, 31.0],
+    ["M9", 289.160, 19.0],
+    ["M9", 289.160, 25.0],
+    ["M9", 289.160, 31.0],
+    ["M9", 295.160, 19.0],
+    ["M9", 295.160, 25.0],
+    ["M9", 295.160, 31.0],
+    ["M9", 283.160, 69.0],
+    ["M9", 283.160, 75.0],
+    ["M9", 283.160, 81.0],
+    ["M9", 289.160, 69.0],
+    ["M9", 289.160, 75.0],
+    ["M9", 289.160, 81.0],
+    ["M9", 295.160, 69.0],
+    ["M9", 295.160, 75.0],
+    ["M9", 295.160, 81.0],
+    ["M9", 283.160, 119.0],
+    ["M9", 283.160, 125.0],
+    ["M9", 283.160, 131.0],
+    ["M9", 289.160, 119.0],
+    ["M9", 289.160, 125.0],
+    ["M9", 289.160, 131.0],
+    ["M9", 295.160, 119.0],
+    ["M9", 295.160, 125.0],
+    ["M9", 295.160, 131.0],
+    ["M9", 283.160, 169.0],
+    ["M9", 283.160, 175.0],
+    ["M9", 283.160, 181.0],
+    ["M9", 289.160, 169.0],
+    ["M9", 289.160, 175.0],
+    ["M9", 289.160, 181.0],
+    ["M9", 295.160, 169.0],
+    ["M9", 295.160, 175.0],
+    ["M9", 295.160, 181.0],
+    ["M9", 283.160, 219.0],
+    ["M9", 283.160, 225.0],
+    ["M9", 283.160, 231.0],
+    ["M9", 289.160, 219.0],
+    ["M9", 289.160, 225.0],
+    ["M9", 289.160, 231.0],
+    ["M9", 295.160, 219.0],
+    ["M9", 295.160, 225.0],
+    ["M9", 295.160, 231.0],
 ]
 sources.VSS = [
-    ["M9", 26.16, 44.0], ["M9", 26.16, 50.0], ["M9", 26.16, 56.0],
-    ["M9", 26.16, 94.0], ["M9", 26.16, 100.0], ["M9", 26.16, 106.0],
-    ["M9", 26.16, 144.0], ["M9", 26.16, 150.0], ["M9", 26.16, 156.0],
-    ["M9", 26.16, 194.0], ["M9", 26.16, 200.0], ["M9", 26.16, 206.0],
-    ["M9", 66.16, 44.0], ["M9", 66.16, 50.0], ["M9", 66.16, 56.0],
-    ["M9", 66.16, 94.0], ["M9", 66.16, 100.0], ["M9", 66.16, 106.0],
-    ["M9", 66.16, 144.0], ["M9", 66.16, 150.0], ["M9", 66.16, 156.0],
-    ["M9", 66.16, 194.0], ["M9", 66.16, 200.0], ["M9", 66.16, 206.0],
-    ["M9", 106.16, 44.0], ["M9", 106.16, 50.0], ["M9", 106.16, 56.0],
-    ["M9", 106.16, 94.0], ["M9", 106.16, 100.0], ["M9", 106.16, 106.0],
-    ["M9", 106.16, 144.0], ["M9", 106.16, 150.0], ["M9", 106.16, 156.0],
-    ["M9", 106.16, 194.0], ["M9", 106.16, 200.0], ["M9", 106.16, 206.0],
-    ["M9", 146.16, 44.0], ["M9", 146.16, 50.0], ["M9", 146.16, 56.0],
-    ["M9", 146.16, 94.0], ["M9", 146.16, 100.0], ["M9", 146.16, 106.0],
-    ["M9", 146.16, 144.0], ["M9", 146.16, 150.0], ["M9", 146.16, 156.0],
-    ["M9", 146.16, 194.0], ["M9", 146.16, 200.0], ["M9", 146.16, 206.0],
-    ["M9", 186.16, 44.0], ["M9", 186.16, 50.0], ["M9", 186.16, 56.0],
-    ["M9", 186.16, 94.0], ["M9", 186.16, 100.0], ["M9", 186.16, 106.0],
-    ["M9", 186.16, 144.0], ["M9", 186.16, 150.0], ["M9", 186.16, 156.0],
-    ["M9", 186.16, 194.0], ["M9", 186.16, 200.0], ["M9", 186.16, 206.0],
-    ["M9", 226.16, 44.0], ["M9", 226.16, 50.0], ["M9", 226.16, 56.0],
-    ["M9", 226.16, 94.0], ["M9", 226.16, 100.0], ["M9", 226.16, 106.0],
-    ["M9", 226.16, 144.0], ["M9", 226.16, 150.0], ["M9", 226.16, 156.0],
-    ["M9", 226.16, 194.0], ["M9", 226.16, 200.0], ["M9", 226.16, 206.0],
-    ["M9", 266.16, 44.0], ["M9", 266.16, 50.0], ["M9", 266.16, 56.0],
-    ["M9", 266.16, 94.0], ["M9", 266.16, 100.0], ["M9", 266.16, 106.0],
-    ["M9", 266.16, 144.0], ["M9", 266.16, 150.0], ["M9", 266.16, 156.0],
-    ["M9", 266.16, 194.0], ["M9", 266.16, 200.0], ["M9", 266.16, 206.0],
-    ["M9", 306.16, 44.0], ["M9", 306.16, 50.0], ["M9", 306.16, 56.0],
-    ["M9", 306.16, 94.0], ["M9", 306.16, 100.0], ["M9", 306.16, 106.0],
-    ["M9", 306.16, 144.0], ["M9", 306.16, 150.0], ["M9", 306.16, 156.0],
-    ["M9", 306.16, 194.0], ["M9", 306.16, 200.0], ["M9", 306.16, 206.0],
+    ["M9", 28.160, 6.0],
+    ["M9", 34.160, 6.0],
+    ["M9", 28.160, 44.0],
+    ["M9", 28.160, 50.0],
+    ["M9", 28.160, 56.0],
+    ["M9", 34.160, 44.0],
+    ["M9", 34.160, 50.0],
+    ["M9", 34.160, 56.0],
+    ["M9", 28.160, 94.0],
+    ["M9", 28.160, 100.0],
+    ["M9", 28.160, 106.0],
+    ["M9", 34.160, 94.0],
+    ["M9", 34.160, 100.0],
+    ["M9", 34.160, 106.0],
+    ["M9", 28.160, 144.0],
+    ["M9", 28.160, 150.0],
+    ["M9", 28.160, 156.0],
+    ["M9", 34.160, 144.0],
+    ["M9", 34.160, 150.0],
+    ["M9", 34.160, 156.0],
+    ["M9", 28.160, 194.0],
+    ["M9", 28.160, 200.0],
+    ["M9", 28.160, 206.0],
+    ["M9", 34.160, 194.0],
+    ["M9", 34.160, 200.0],
+    ["M9", 34.160, 206.0],
+    ["M9", 64.160, 6.0],
+    ["M9", 70.160, 6.0],
+    ["M9", 76.160, 6.0],
+    ["M9", 64.160, 44.0],
+    ["M9", 64.160, 50.0],
+    ["M9", 64.160, 56.0],
+    ["M9", 70.160, 44.0],
+    ["M9", 70.160, 50.0],
+    ["M9", 70.160, 56.0],
+    ["M9", 76.160, 44.0],
+    ["M9", 76.160, 50.0],
+    ["M9", 76.160, 56.0],
+    ["M9", 64.160, 94.0],
+    ["M9", 64.160, 100.0],
+    ["M9", 64.160, 106.0],
+    ["M9", 70.160, 94.0],
+    ["M9", 70.160, 100.0],
+    ["M9", 70.160, 106.0],
+    ["M9", 76.160, 94.0],
+    ["M9", 76.160, 100.0],
+    ["M9", 76.160, 106.0],
+    ["M9", 64.160, 144.0],
+    ["M9", 64.160, 150.0],
+    ["M9", 64.160, 156.0],
+    ["M9", 70.160, 144.0],
+    ["M9", 70.160, 150.0],
+    ["M9", 70.160, 156.0],
+    ["M9", 76.160, 144.0],
+    ["M9", 76.160, 150.0],
+    ["M9", 76.160, 156.0],
+    ["M9", 64.160, 194.0],
+    ["M9", 64.160, 200.0],
+    ["M9", 64.160, 206.0],
+    ["M9", 70.160, 194.0],
+    ["M9", 70.160, 200.0],
+    ["M9", 70.160, 206.0],
+    ["M9", 76.160, 194.0],
+    ["M9", 76.160, 200.0],
+    ["M9", 76.160, 206.0],
+    ["M9", 106.160, 6.0],
+    ["M9", 112.160, 6.0],
+    ["M9", 106.160, 44.0],
+    ["M9", 106.160, 50.0],
+    ["M9", 106.160, 56.0],
+    ["M9", 112.160, 44.0],
+    ["M9", 112.160, 50.0],
+    ["M9", 112.160, 56.0],
+    ["M9", 106.160, 94.0],
+    ["M9", 106.160, 100.0],
+    ["M9", 106.160, 106.0],
+    ["M9", 112.160, 94.0],
+    ["M9", 112.160, 100.0],
+    ["M9", 112.160, 106.0],
+    ["M9", 106.160, 144.0],
+    ["M9", 106.160, 150.0],
+    ["M9", 106.160, 156.0],
+    ["M9", 112.160, 144.0],
+    ["M9", 112.160, 150.0],
+    ["M9", 112.160, 156.0],
+    ["M9", 106.160, 194.0],
+    ["M9", 106.160, 200.0],
+    ["M9", 106.160, 206.0],
+    ["M9", 112.160, 194.0],
+    ["M9", 112.160, 200.0],
+    ["M9", 112.160, 206.0],
+    ["M9", 148.160, 6.0],
+    ["M9", 154.160, 6.0],
+    ["M9", 148.160, 44.0],
+    ["M9", 148.160, 50.0],
+    ["M9", 148.160, 56.0],
+    ["M9", 154.160, 44.0],
+    ["M9", 154.160, 50.0],
+    ["M9", 154.160, 56.0],
+    ["M9", 148.160, 94.0],
+    ["M9", 148.160, 100.0],
+    ["M9", 148.160, 106.0],
+    ["M9", 154.160, 94.0],
+    ["M9", 154.160, 100.0],
+    ["M9", 154.160, 106.0],
+    ["M9", 148.160, 144.0],
+    ["M9", 148.160, 150.0],
+    ["M9", 148.160, 156.0],
+    ["M9", 154.160, 144.0],
+    ["M9", 154.160, 150.0],
+    ["M9", 154.160, 156.0],
+    ["M9", 148.160, 194.0],
+    ["M9", 148.160, 200.0],
+    ["M9", 148.160, 206.0],
+    ["M9", 154.160, 194.0],
+    ["M9", 154.160, 200.0],
+    ["M9", 154.160, 206.0],
+    ["M9", 184.160, 6.0],
+    ["M9", 190.160, 6.0],
+    ["M9", 196.160, 6.0],
+    ["M9", 184.160, 44.0],
+    ["M9", 184.160, 50.0],
+    ["M9", 184.160, 56.0],
+    ["M9", 190.160, 44.0],
+    ["M9", 190.160, 50.0],
+    ["M9", 190.160, 56.0],
+    ["M9", 196.160, 44.0],
+    ["M9", 196.160, 50.0],
+    ["M9", 196.160, 56.0],
+    ["M9", 184.160, 94.0],
+    ["M9", 184.160, 100.0],
+    ["M9", 184.160, 106.0],
+    ["M9", 190.160, 94.0],
+    ["M9", 190.160, 100.0],
+    ["M9", 190.160, 106.0],
+    ["M9", 196.160, 94.0],
+    ["M9", 196.160, 100.0],
+    ["M9", 196.160, 106.0],
+    ["M9", 184.160, 144.0],
+    ["M9", 184.160, 150.0],
+    ["M9", 184.160, 156.0],
+    ["M9", 190.160, 144.0],
+    ["M9", 190.160, 150.0],
+    ["M9", 190.160, 156.0],
+    ["M9", 196.160, 144.0],
+    ["M9", 196.160, 150.0],
+    ["M9", 196.160, 156.0],
+    ["M9", 184.160, 194.0],
+    ["M9", 184.160, 200.0],
+    ["M9", 184.160, 206.0],
+    ["M9", 190.160, 194.0],
+    ["M9", 190.160, 200.0],
+    ["M9", 190.160, 206.0],
+    ["M9", 196.160, 194.0],
+    ["M9", 196.160, 200.0],
+    ["M9", 196.160, 206.0],
+    ["M9", 226.160, 6.0],
+    ["M9", 232.160, 6.0],
+    ["M9", 226.160, 44.0],
+    ["M9", 226.160, 50.0],
+    ["M9", 226.160, 56.0],
+    ["M9", 232.160, 44.0],
+    ["M9", 232.160, 50.0],
+    ["M9", 232.160, 56.0],
+    ["M9", 226.160, 94.0],
+    ["M9", 226.160, 100.0],
+    ["M9", 226.160, 106.0],
+    ["M9", 232.160, 94.0],
+    ["M9", 232.160, 100.0],
+    ["M9", 232.160, 106.0],
+    ["M9", 226.160, 144.0],
+    ["M9", 226.160, 150.0],
+    ["M9", 226.160, 156.0],
+    ["M9", 232.160, 144.0],
+    ["M9", 232.160, 150.0],
+    ["M9", 232.160, 156.0],
+    ["M9", 226.160, 194.0],
+    ["M9", 226.160, 200.0],
+    ["M9", 226.160, 206.0],
+    ["M9", 232.160, 194.0],
+    ["M9", 232.160, 200.0],
+    ["M9", 232.160, 206.0],
+    ["M9", 268.160, 6.0],
+    ["M9", 274.160, 6.0],
+    ["M9", 268.160, 44.0],
+    ["M9", 268.160, 50.0],
+    ["M9", 268.160, 56.0],
+    ["M9", 274.160, 44.0],
+    ["M9", 274.160, 50.0],
+    ["M9", 274.160, 56.0],
+    ["M9", 268.160, 94.0],
+    ["M9", 268.160, 100.0],
+    ["M9", 268.160, 106.0],
+    ["M9", 274.160, 94.0],
+    ["M9", 274.160, 100.0],
+    ["M9", 274.160, 106.0],
+    ["M9", 268.160, 144.0],
+    ["M9", 268.160, 150.0],
+    ["M9", 268.160, 156.0],
+    ["M9", 274.160, 144.0],
+    ["M9", 274.160, 150.0],
+    ["M9", 274.160, 156.0],
+    ["M9", 268.160, 194.0],
+    ["M9", 268.160, 200.0],
+    ["M9", 268.160, 206.0],
+    ["M9", 274.160, 194.0],
+    ["M9", 274.160, 200.0],
+    ["M9", 274.160, 206.0],
+    ["M9", 304.160, 6.0],
+    ["M9", 310.160, 6.0],
+    ["M9", 304.160, 44.0],
+    ["M9", 304.160, 50.0],
+    ["M9", 304.160, 56.0],
+    ["M9", 310.160, 44.0],
+    ["M9", 310.160, 50.0],
+    ["M9", 310.160, 56.0],
+    ["M9", 304.160, 94.0],
+    ["M9", 304.160, 100.0],
+    ["M9", 304.160, 106.0],
+    ["M9", 310.160, 94.0],
+    ["M9", 310.160, 100.0],
+    ["M9", 310.160, 106.0],
+    ["M9", 304.160, 144.0],
+    ["M9", 304.160, 150.0],
+    ["M9", 304.160, 156.0],
+    ["M9", 310.160, 144.0],
+    ["M9", 310.160, 150.0],
+    ["M9", 310.160, 156.0],
+    ["M9", 304.160, 194.0],
+    ["M9", 304.160, 200.0],
+    ["M9", 304.160, 206.0],
+    ["M9", 310.160, 194.0],
+    ["M9", 310.160, 200.0],
+    ["M9", 310.160, 206.0],
 ]

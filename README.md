@@ -49,6 +49,8 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make clock-report` | Insertion delay and port-register skew of both clocks at both corners |
 | `make xcheck`, `make scan-shift`, `make check-vt` | Four-state reset check, scan shift through every chain, SLVT share |
 | `make signoff` | Rebuilds the level from the sources to GDS and views, then runs the sign-off command and the own checks side by side, each with its log in `build/signoff_steps`. It takes hours and runs outside CI |
+| `make grid-trial` | Replaces the power grid of a routed database with the one that `flow/pdn.tcl` builds and runs the sign-off command's drop analysis on it, to judge a grid before a full run |
+| `make bumps` | Writes the supply bump points of the sign-off configuration from the grid's M9 straps |
 | `make eco` | Timing ECO on the routed database with its extraction, as the flow variant `eco`; `signoff run signoff/sf_slice.toml -D variant=eco` judges it |
 | `make views` | Hand-off views of the routed database: GDS, netlist, LEF, SDC, and SPEF and Liberty for each corner |
 

@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 #
 # Reads the routed database with extracted parasitics, one file for
-# each corner, repairs setup and then hold in the flow's mode and hold in the
-# two test modes, places the new and resized cells with every other cell held,
-# and routes again only the nets whose pins changed. The result is written as
+# each corner, repairs slew, setup and then hold in the flow's mode, places
+# the new and resized cells with every other cell held, and routes again
+# only the nets whose pins changed. The result is written as
 # the fill stage of another flow variant, from which the flow's final report
 # and GDS steps run unchanged.
 #
@@ -31,6 +31,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set ::clock_tree_built 1
 
+# The parasitics are read once, before any edit: read again later, they
+# would put the old wires back on nets that the repair has split.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
 proc read_mode {mode} {
     if {$mode eq "flow"} {
         unset -nocomplain ::env(SF_MODE)
@@ -38,8 +43,6 @@ proc read_mode {mode} {
         set ::env(SF_MODE) $mode
     }
     read_sdc $::env(SF_SDC_FILE)
-    read_spef -corner slow $::env(ECO_SPEF_SLOW)
-    read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
 
 proc report_mode {mode when} {
@@ -48,6 +51,7 @@ proc report_mode {mode when} {
     report_tns -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
+    puts "sf: eco $mode $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # Record each net's pins and each cell's place and master
@@ -66,16 +70,22 @@ proc net_signature {net} {
 }
 
 set signatures [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set signatures [$net getName] [net_signature $net]
 }
 
 # Slack before the ECO
-foreach mode {flow shift capture} {
-    read_mode $mode
-    report_mode $mode "before repair"
-}
+# The constraints keep input delays with a reference pin, which OpenSTA cannot
+# replace, so one session reads one mode: the flow's, whose free scan enable
+# times the functional and the shift paths together. The sign-off command
+# judges shift and capture on the result.
+read_mode flow
+report_mode flow "before repair"
 
 # Repair with the routed wires as the estimate for nets that keep them
 remove_fillers
@@ -84,22 +94,29 @@ global_route -start_incremental
 # Take the SRAM clock buffers off the macros' edge
 source [file join [file dirname [info script]] sram_clock_move.tcl]
 
-read_mode flow
-repair_timing -setup -skip_pin_swap -verbose
+# Slew first: on the routed wires, weak hold buffers before the SRAMs' data
+# pins missed the 320 ps limit and slowed those paths.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-foreach mode {shift capture} {
-    read_mode $mode
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-}
 
-# Place only new and resized cells
+# Place only new, resized and moved cells
+# Every other placed cell keeps its place: the repair adds cells as PLACED,
+# so the cells to hold are those of the routed database with their master.
 set held {}
+set free 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[lsearch -exact $moved $inst] < 0 && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
+    } else {
+        incr free
     }
 }
+puts "sf: eco holds [llength $held] cells and places $free new, resized or moved cells"
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -124,8 +141,6 @@ puts "sf: eco routes $rerouted nets again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -137,10 +152,7 @@ check_placement -verbose
 # Slack after the ECO
 # The rerouted nets have no extracted parasitics here, so these figures are a
 # guide only; sign-off extracts the new layout.
-foreach mode {flow shift capture} {
-    read_mode $mode
-    report_mode $mode "after repair, rerouted nets without parasitics"
-}
+report_mode flow "after repair, rerouted nets without parasitics"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "sf: eco done"

@@ -139,7 +139,7 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 11,823
      - 008-full-pass.rst
    * - 009
-     - see record
+     - 0eaf218
      - new power grid on run 008's routed database, drop analysis only
      - 
      - 
@@ -149,3 +149,47 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 
      - 009-grid-trial.rst
+   * - 010
+     - 0eaf218
+     - placement (from the power grid stage on)
+     - -69.6
+     - -81.0
+     - -5.3
+     - not routed
+     - not run
+     - 73,698
+     - 10,487
+     - 010-new-grid.rst
+   * - 010
+     - 0eaf218
+     - clock tree, control clock path, shift and capture hold
+     - +22.3
+     - 0
+     - +10.0 flow mode, +10.2 shift, +10.0 capture
+     - not routed
+     - not run
+     - 83,874
+     - 
+     - 010-new-grid.rst
+   * - 010
+     - 0eaf218
+     - global route and its repair; stopped there by plan
+     - +6.0 (global route)
+     - 
+     - -7.3 (global route)
+     - 0
+     - not run
+     - 
+     - 
+     - 010-new-grid.rst
+   * - 011
+     - 4ce6b2d
+     - timing ECO on run 008's routed database; stopped in the detailed route
+     - -84.3 before, repaired to the 10 ps margin (estimate)
+     - -12,131.8 before
+     - -13.6 before, repaired to the 10 ps margin (estimate)
+     - 
+     - 9,403 router violations after the first pass
+     - 
+     - 
+     - 011-eco-trial.rst

@@ -1,0 +1,88 @@
+Full Run with the New Power Grid, to Global Route
+=================================================
+
+This run rebuilt revision A from the power grid stage on, with the scripts of commit ``0eaf218``: the grid of ``flow/pdn.tcl`` that the trial of run 009 judged, and repair margins of 20% on slew and 20 ps on setup, which run 008's sign-off called for. Synthesis and the first three floorplan steps are run 008's (same RTL and scripts). It ran at 6 threads beside other work, and stopped by plan after global routing, since a detailed route of about 3.5 hours did not fit in the session.
+
+Power grid
+----------
+
+The grid stage took 30 s and gave the straps that the trial used: per rail 58 M5, 45 M6, 29 M7, 39 or 40 M8 and 51 or 52 M9 straps. The bump points that ``make bumps`` writes from this run's ``2_floorplan.odb`` equal those committed in the sign-off configuration. The stage warned of 219 vias not inserted between M4 and M5 (``PDN-0110``) and 210 removed between M2 and M5 (``PDN-0195``), as run 008's did.
+
+Placement
+---------
+
+``make report-place``:
+
+.. code-block:: text
+
+   report_timing: cells 73698, sequential 10313, SLVT 5588 (7.6%), cell area 10487 um2
+   worst slack max -69.6
+   tns max -81.0
+   worst slack min -5.3
+
+Against run 008's placement (WNS -109.5 ps, TNS -26,732 ps), setup is far better; the grid itself does not enter placement timing, so the slew margin in the placement repair and the new order of cells are the likely causes, not separated here. On this placement the checks that CI runs passed: ``make flow-checks`` (``sf: flow checks passed``, setup -69.6 ps, hold -5.3 ps at both corners), ``make check-floorplan`` (``check_floorplan: passed``, eight chains of 1,281 or 1,282 flops) and ``make early`` (``signoff run --early``: lock, placement, exceptions, constrained and sdc pass).
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   sf: clock path stage after repair
+   worst slack max 22.3
+   tns max 0.0
+   worst slack min 10.0
+   sf: shift hold after repair
+   worst slack min 10.2
+   sf: capture hold before repair
+   worst slack min 4.5
+   sf: capture hold after repair
+   worst slack min 10.0
+
+The tree stage ended with 83,874 cells. ``make clock-report`` on its database, with placement parasitics:
+
+.. code-block:: text
+
+   clock_report: ctl_clk 236 sinks (0 SRAMs), insertion 413.6 ps at u_csr.bresp_q[0]$_SDFFE_PN0P_/CLK, mean 361.8 ps, cap 420 ps   (SS)
+   clock_report: clk 10040 sinks (22 SRAMs), insertion 484.4 ps at g_bank[0].g_chan[1].u_tag_channel.u_sram_even.u_ram/clk, earliest 19.7 ps, mean 339.2 ps, cap 350 ps   (SS)
+   clock_report: clk 372 port registers, farthest +35.9 ps from the mean at u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_, window 55.6 ps   (SS)
+   clock_report: FAIL clk insertion delay 484.4 ps over its cap of 350 ps
+   clock_report: clk 10040 sinks (22 SRAMs), insertion 356.2 ps, mean 226.5 ps, cap 350 ps   (FF)
+   clock_report: clk 372 port registers, farthest +32.8 ps from the mean at u_clock_reset.u_ctl_reset_sync.first_stage$_DFF_P_   (FF)
+
+The port registers are now within their window in a full run (+35.9 ps against run 008's +91.5 ps on its tree database), with the SRAM clock buffers placed beside their leaf buffers by the tree stage (commit ``76d86d7``). ``clk`` insertion still misses its cap at both corners: the SRAMs are clocked latest, and the registers' mean, 339.2 ps, leaves no room under 350 ps.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              899074        369372           41.08%             0 /  0 /  0
+   M3             1338154        609964           45.58%             0 /  0 /  0
+   M4             1236088        417016           33.74%             0 /  0 /  0
+   M5             1508772        373327           24.74%             0 /  0 /  0
+   M6             1246667        264041           21.18%             0 /  0 /  0
+   M7             1264004         97099            7.68%             0 /  0 /  0
+   Total          7492759       2130819           28.44%             0 /  0 /  0
+
+The M7 straps took 10.6% of M7's resource (1,264,004 against run 008's 1,413,234); M7 is 7.7% used and there is no overflow. The global route took 603 s with extra iterations.
+
+The repair with global-route parasitics:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1003 endpoints with setup violations.
+       final |  9 | 713 | 89 | 7 | 24 | +0.0% | 5.960 | -811.1 | 0.0 | 5 | u_tracker.g_entry[1].u_clock_gate.u_icg/SE
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1323 endpoints with hold violations.
+       final |  0 | 33 | 0 | +0.5% | -7.300 | -21.831 | g_bank[1].g_chan[3].u_tag_channel.u_sram_even.u_ram/wd_in[79]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Setup ends at +6.0 ps, with five endpoints inside the 20 ps margin (run 008: -30.3 ps). Hold ends at -7.3 ps on one tag SRAM data input, after the repair had stood at that figure for its last several hundred iterations while it added and removed buffers (run 008: -13.7 ps). The repair took 55 minutes and the stage 73.5 minutes, with 0 antenna violations.
+
+What is open
+------------
+
+- Detailed route, fill, GDS and ``make signoff`` of this run, from its ``5_1_grt.odb``.
+- ``clk`` insertion delay (484.4 ps at SS on the tree database).
+- Hold of -7.3 ps at global route, to be read again with extracted parasitics.

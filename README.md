@@ -8,14 +8,16 @@ The picture is the flow's final report image of run 008's routed database. It sh
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder to GDS: synthesis, the scan flops, placement, the clock trees with the control clock path repair and the hold repair in shift and capture, a global route with no overflow, and a detailed route that converged to no violation and no antenna violation. `make signoff` then ran to a verdict on the routed layout: the sign-off command passed 23 checks, LVS, equivalence, the RTL comparison, gate-level simulation, crossings, power and routing among them, and failed six: setup and hold, slew, port skew, IR drop, two DRC rules of the power grid, and the record of figures (SIGNOFF FAIL). The scan shift, four-state, SLVT and floorplan checks passed; the clock report failed on `clk` insertion delay and port skew. The figures are in `runs/008-full-pass.rst`. Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder to GDS, and `make signoff` ran to a verdict on its routed layout: the sign-off command passed 23 checks, LVS, equivalence, the RTL comparison, gate-level simulation, crossings, power and routing among them, and failed six: setup and hold, slew, port skew, IR drop, two DRC rules of the power grid, and the record of figures (SIGNOFF FAIL). The scan shift, four-state, SLVT and floorplan checks passed; the clock report failed on `clk` insertion delay and port skew. The figures are in `runs/008-full-pass.rst`.
+
+The power grid was then rebuilt (run 009: 0.94% and 1.30% drop on run 008's routed database with only the grid replaced), and run 010 rebuilt the layout with it and with repair margins to global route: the port registers are within their window, setup is +6.0 ps and hold -7.3 ps at global route, with no overflow. Its detailed route and sign-off are the next step. A timing ECO of run 008's layout repaired its setup, hold and slew misses but was stopped in its detailed route (run 011). Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -84.3 ps in `func` at SS with extracted parasitics, 530 of 23,975 endpoints: missed | run 008, `make signoff` |
-| Hold | 8 ps uncertainty at SS and FF | -13.6 ps at FF in every mode, 56 endpoints at SRAM data inputs: missed | run 008, `make signoff` |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -84.3 ps in `func` at SS with extracted parasitics, 530 of 23,975 endpoints: missed; +6.0 ps at global route in run 010 | runs 008 and 010 |
+| Hold | 8 ps uncertainty at SS and FF | -13.6 ps at FF in every mode, 56 endpoints at SRAM data inputs: missed; -7.3 ps at global route in run 010 | runs 008 and 010 |
 | Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 529.0 ps on clk: missed; 391.5 ps on ctl_clk, at SS on the routed layout | run 008, `make clock-report-final` |
-| Port registers | within 55.6 ps of the mean arrival on clk | +84.4 ps at SS: missed; +45.9 ps with the SRAM clock buffers moved beside their leaves (trial on the tree database) | run 008, `make signoff` |
+| Port registers | within 55.6 ps of the mean arrival on clk | +84.4 ps at SS on run 008's routed layout: missed; +35.9 ps at SS on run 010's tree database, with the SRAM clock buffers beside their leaves | runs 008 and 010 |
 | Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 69a8e43 |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 69a8e43 |
 | Request to response | at most 6 cycles | 5 cycles, both arrival parities | bench `workload`, commit 69a8e43 |
@@ -27,8 +29,8 @@ The design is not signed off. The RTL is frozen (see the plan, section RTL freez
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
 | RTL against netlist, equivalence, structure, crossings | pass | pass on the routed layout; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `make signoff` |
 | Gate-level simulation | the bench passes on the synthesized and final netlists | pass (22 of 22 items) | run 008, `make signoff` |
-| Static IR drop | at most 3% per rail | 5.70% on VDD, 4.88% on VSS: missed | run 008, `make signoff` |
-| DRC and LVS | clean | LVS pass; DRC: 179 and 81 markers of two rules at the power grid's stacked vias in 160 of 800 windows: missed | run 008, `make signoff` |
+| Static IR drop | at most 3% per rail | 5.70% on VDD, 4.88% on VSS on run 008's routed layout: missed; 0.94% and 1.30% with the new grid in its place | run 008 `make signoff`; run 009 `make grid-trial` |
+| DRC and LVS | clean | LVS pass; DRC: 179 and 81 markers of two rules at the first grid's stacked vias, in 160 of 800 windows: missed. The new grid has no stacked vias; its DRC is not yet run | run 008, `make signoff` |
 
 ## Tools
 

@@ -51,6 +51,8 @@ The tree stage ended with 83,874 cells. ``make clock-report`` on its database, w
 
 The port registers are now within their window in a full run (+35.9 ps against run 008's +91.5 ps on its tree database), with the SRAM clock buffers placed beside their leaf buffers by the tree stage (commit ``76d86d7``). ``clk`` insertion still misses its cap at both corners: the SRAMs are clocked latest, and the registers' mean, 339.2 ps, leaves no room under 350 ps.
 
+A walk down this tree from the root net shows its shape. The clock enters at the south edge (84.8, 0) um. The builder gave the 48 clock gates (``ICGx1_ASAP7_75t_L``) a tree of their own, ``clkbuf_0_clk``, which reaches them at depths 3 to 7, and their gated registers hang on further trees below each gate. The ungated registers, 4,083 flops, and the 22 SRAM clock buffers hang at depth 8 under ``clkbuf_regs_0_clk``, behind the tree builder's delay buffers that match them to the gated branches. The registers' latency is thus set by the gated branches: root, up to seven buffers, a gate of the smallest size, and the gate's own tree. The SRAMs come on top of that with their buffers' wire to the macros' south edge (15 to 116 um on run 008's layout). Stronger or faster gates, fewer levels below them, and SRAM clock buffers hung higher in the tree are the candidates; none is tried yet, and each moves the SRAMs' and the gated registers' timing.
+
 Global route
 ------------
 

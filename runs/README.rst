@@ -193,3 +193,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 
      - 011-eco-trial.rst
+   * - 012
+     - 7041488
+     - tree builder trials on run 010's placement, tree stage only, no repair
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+     - 
+     - 012-clock-trials.rst

@@ -82,6 +82,8 @@ The repair with global-route parasitics:
 
 Setup ends at +6.0 ps, with five endpoints inside the 20 ps margin (run 008: -30.3 ps). Hold ends at -7.3 ps on one tag SRAM data input, after the repair had stood at that figure for its last several hundred iterations while it added and removed buffers (run 008: -13.7 ps). The repair took 55 minutes and the stage 73.5 minutes, with 0 antenna violations.
 
+On the globally routed database, ``signoff run --only gatesim,size,equiv,rtl,structure,crossings,placement,macros -D stage=5_1_grt -j 12`` passed all eight checks (1,034 s): the bench on the synthesized and the globally routed netlist (22 of 22 items), equivalence, the RTL comparison (7 of 7), structure, crossings, size, placement and macros.
+
 What is open
 ------------
 

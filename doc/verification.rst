@@ -105,7 +105,7 @@ Results
      - 2,557 bits through all eight chains, no error
      - ``make scan-shift`` on the placed database of run 001
 
-Six mutants survive the run of commit 69a8e43 (``signoff --only lock,design,bench,mutants,coverage``). Two change how a re-parked request records its wait (``rtl/sf_issue.sv``, ``update_wait_free`` and ``park_wait_leave``), with no effect at the ports in any run. One changes the reset value of one release-order bit (``lower_first`` of one pair in ``sf_bi_release``), which only moves one back-invalidation by a cycle. One moves the monitor's clearing later in the initialization walk, which still clears every word. One drops a bit of class 3's halving count, which would need a second saturation of 65,536 lookups and does not fit the bench's time. One marks tracker entry 0 as sent when it is allocated (``sent_q`` in ``sf_tracker``). That flag only keeps an acknowledge from counting before its back-invalidation has gone out, and the bench's cores acknowledge only what they received. The extra run ``early_ack`` now sends an acknowledge before its back-invalidation leaves and fails on that mutant, applied by hand and run with ``make review``. In the sign-off mutant run of commit 49db146, which counts the extra bench, it no longer survives, and the other five do. No better test has been written for the other five, and they stand as listed weaknesses. The two lines left uncovered are a re-park while the next parking entry is busy and the test-mode reset bypass.
+Six mutants survive the run of commit 69a8e43 (``signoff --only lock,design,bench,mutants,coverage``). Two change how a re-parked request records its wait (``rtl/sf_issue.sv``, ``update_wait_free`` and ``park_wait_leave``), with no effect at the ports in any run. One changes the reset value of one release-order bit (``lower_first`` of one pair in ``sf_bi_release``), which only moves one back-invalidation by a cycle. One moves the monitor's clearing later in the initialization walk, which still clears every word. One drops a bit of class 3's halving count, which would need a second saturation of 65,536 lookups and does not fit the bench's time. One marks tracker entry 0 as sent when it is allocated (``sent_q`` in ``sf_tracker``). That flag only keeps an acknowledge from counting before its back-invalidation has gone out, and the bench's cores acknowledge only what they received. The extra run ``early_ack`` now sends an acknowledge before its back-invalidation leaves and fails on that mutant, applied by hand and run with ``make review``. In the sign-off mutant run of commit 49db146, which counts the extra bench, it no longer survives, and the other five do. No better test has been written for the other five, and they stand as listed weaknesses. The whole sign-off run of run 008 (``make signoff`` at commit ``ab41c17``) and ``make ci-signoff`` at commit ``0eaf218`` both caught 26 of 30 mutants (86.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 98.9% of branches covered. The two lines left uncovered are a re-park while the next parking entry is busy and the test-mode reset bypass.
 
 Own checks
 ----------

@@ -10,7 +10,7 @@ The picture is the flow's final report image of run 008's routed database. It sh
 
 The design is not signed off. The RTL is frozen (see the plan, section RTL freeze). Run 008 rebuilt revision A from an empty build folder to GDS, and `make signoff` ran to a verdict on its routed layout: the sign-off command passed 23 checks, LVS, equivalence, the RTL comparison, gate-level simulation, crossings, power and routing among them, and failed six: setup and hold, slew, port skew, IR drop, two DRC rules of the power grid, and the record of figures (SIGNOFF FAIL). The scan shift, four-state, SLVT and floorplan checks passed; the clock report failed on `clk` insertion delay and port skew. The figures are in `runs/008-full-pass.rst`.
 
-The power grid was then rebuilt (run 009: 0.94% and 1.30% drop on run 008's routed database with only the grid replaced), and run 010 rebuilt the layout with it and with repair margins to global route: the port registers are within their window, setup is +6.0 ps and hold -7.3 ps at global route, with no overflow. Its detailed route and sign-off are the next step. A timing ECO of run 008's layout repaired its setup, hold and slew misses but was stopped in its detailed route (run 011). Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
+The power grid was then rebuilt (run 009: 0.94% and 1.30% drop on run 008's routed database with only the grid replaced), and run 010 rebuilt the layout with it and with repair margins to global route: the port registers are within their window, setup is +6.0 ps and hold -7.3 ps at global route, with no overflow. On its globally routed database the sign-off command's eight netlist checks pass. Its detailed route and sign-off are the next step. A timing ECO of run 008's layout repaired its setup, hold and slew misses but was stopped in its detailed route (run 011). Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,8 +24,8 @@ The power grid was then rebuilt (run 009: 0.94% and 1.30% drop on run 008's rout
 | Placed cells | about 50,000 | 73,518 after placement, 82,887 after the tree, 85,900 routed with fill excluded (the planned size is corrected, see run 001) | run 008 |
 | Starting utilization | 53% at about 1.3:1 | 54.0%, core 310.8 x 239.0 um, 1.301:1 | run 001 |
 | SLVT share | at most 25% of cells | 9.5% of 85,900 cells | run 008, `make check-vt` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 90% (18 of 20) | `signoff --only mutants`, commit 69a8e43 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | `signoff --only coverage`, commit 69a8e43 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 95% (19 of 20) | run 008 `make signoff`; `make ci-signoff` at commit 0eaf218 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | run 008 `make signoff`; `make ci-signoff` at commit 0eaf218 |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.913 cycles: missed | `make review`, run `capped_class` |
 | RTL against netlist, equivalence, structure, crossings | pass | pass on the routed layout; 16 of 34,482 compare points (the tag channels' parity outputs) rest on 20,000 random cycles | run 008, `make signoff` |
 | Gate-level simulation | the bench passes on the synthesized and final netlists | pass (22 of 22 items) | run 008, `make signoff` |

@@ -84,6 +84,25 @@ Setup ends at +6.0 ps, with five endpoints inside the 20 ps margin (run 008: -30
 
 On the globally routed database, ``signoff run --only gatesim,size,equiv,rtl,structure,crossings,placement,macros -D stage=5_1_grt -j 12`` passed all eight checks (1,034 s): the bench on the synthesized and the globally routed netlist (22 of 22 items), equivalence, the RTL comparison (7 of 7), structure, crossings, size, placement and macros.
 
+First pass of the detailed route
+--------------------------------
+
+To see whether the M7 straps make the route harder, the detailed route was started at 14 threads and stopped after its first pass, which left no database. Its first pass is close to run 008's in count and in kind, and M7 has as few violations as before:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27847.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    340      0    290      0     92      0     16      0
+   EOL                  0   1601      0    238      0    193      0     25      0      3      0      1
+   Metal Spacing      162    510      0   1397      0    713      0    157      0     32      0      3
+   Recheck             24   3444      0   2283      0    933      0    336      0     82      0      8
+   Short                0   1785     65    442     27    672     33    275     19    205      6      5
+   eolKeepOut           0   9252      0    830      0   1198      0    138      0      9      0      3
+   [INFO DRT-0267] cpu time = 09:10:02, elapsed time = 00:49:11, memory = 33317.15 (MB), peak = 38150.91 (MB)
+
+Run 008's first pass left 27,417 violations in 48 minutes at 12 threads, with 4 shorts and 5 spacing violations on M7, and then converged to none in eight passes.
+
 What is open
 ------------
 

@@ -173,12 +173,12 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 010-new-grid.rst
    * - 010
      - 0eaf218
-     - global route and its repair; stopped there by plan
+     - global route and its repair, then one detailed-route pass, stopped by plan
      - +6.0 (global route)
      - 
      - -7.3 (global route)
      - 0
-     - not run
+     - 27,847 router violations after the first pass
      - 
      - 
      - 010-new-grid.rst

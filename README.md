@@ -16,7 +16,7 @@ The power grid was then rebuilt (run 009: 0.94% and 1.30% drop on run 008's rout
 | --- | --- | --- | --- |
 | Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -84.3 ps in `func` at SS with extracted parasitics, 530 of 23,975 endpoints: missed; +6.0 ps at global route in run 010 | runs 008 and 010 |
 | Hold | 8 ps uncertainty at SS and FF | -13.6 ps at FF in every mode, 56 endpoints at SRAM data inputs: missed; -7.3 ps at global route in run 010 | runs 008 and 010 |
-| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 529.0 ps on clk: missed; 391.5 ps on ctl_clk, at SS on the routed layout | run 008, `make clock-report-final` |
+| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 529.0 ps on clk: missed; 391.5 ps on ctl_clk, at SS on run 008's routed layout; clk 484.4 ps on run 010's tree database | run 008 `make clock-report-final`; run 010 `make clock-report` |
 | Port registers | within 55.6 ps of the mean arrival on clk | +84.4 ps at SS on run 008's routed layout: missed; +35.9 ps at SS on run 010's tree database, with the SRAM clock buffers beside their leaves | runs 008 and 010 |
 | Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload`, commit 69a8e43 |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.563 cycles | bench `workload`, commit 69a8e43 |

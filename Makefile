@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 
 
-.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture
+.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
+	check-floorplan-final eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
 	$(ORFS) synth
@@ -191,12 +192,13 @@ grid-trial:
 # CLOCK_SPEF=file reads extracted parasitics in place of the placement estimate.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
+CLOCK_TAG ?=
 clock-report:
 	status=0; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(ORFS) run CORNERS=$$corner \
-			RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner; \
-		grep -q "^clock_report: passed" $(LOGS)/clock_report_$$corner.log || status=1; \
+			RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_TAG)$$corner; \
+		grep -q "^clock_report: passed" $(LOGS)/clock_report_$(CLOCK_TAG)$$corner.log || status=1; \
 	done; \
 	exit $$status
 
@@ -324,28 +326,38 @@ ci:
 
 # Scan shift simulation through every chain, on the routed database once it exists
 SCAN_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+SCAN_OUT ?= build/scan
 scan-shift:
-	scripts/scan_shift.sh $(SCAN_ODB)
+	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_OUT)
 
 scan-shift-fault:
 	tests/faults/scan_shift_lost_enable.sh $(SCAN_ODB)
 
-# Hand-off views of the routed database, one session for each corner
-VIEWS := $(CURDIR)/build/views
-views: $(RESULTS)/6_final.odb
+# Hand-off views of a routed database, one session for each corner and one
+# for the constraints of each mode
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS     ?= $(CURDIR)/build/views/revision_a
+VIEWS_TAG ?= a
+views: $(VIEWS_ODB)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/sf_slice.gds
+	cp $(dir $(VIEWS_ODB))6_final.gds $(VIEWS)/sf_slice.gds
 	for corner in slow fast; do \
-	    SF_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(CURDIR)/constraints/sf_slice.sdc \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    SF_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=$(CURDIR)/constraints/sf_slice.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(VIEWS_TAG)_$$corner || exit 1; \
+	done
+	for mode in func shift capture; do \
+	    SF_MODE=$$mode VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEWS_ODB) VIEW_SDC=$(CURDIR)/constraints/sf_slice.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_$(VIEWS_TAG)_$$mode || exit 1; \
 	done
 	ls -l $(VIEWS)
 
-# Picture of the routed layout, metals M2 to M9
+# Picture of a routed layout, metals M2 to M9
 PYTHON_EXE ?= python3
-picture: $(RESULTS)/6_final.gds
-	mkdir -p build/pictures
-	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_PNG=build/pictures/sf_slice-routed.png \
+PICTURE_GDS ?= $(RESULTS)/6_final.gds
+PICTURE_PNG ?= build/pictures/sf_slice-routed.png
+picture: $(PICTURE_GDS)
+	mkdir -p $(dir $(PICTURE_PNG))
+	PICTURE_GDS=$(PICTURE_GDS) PICTURE_PNG=$(PICTURE_PNG) \
 	PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(PYTHON_EXE) scripts/gds_picture.py
 
 # SLVT share of the final database, and the same check on a copy with too many SLVT cells
@@ -359,34 +371,106 @@ check-vt-fault:
 	! CHECK_ODB=build/vt_fault/fault.odb openroad -no_init -no_splash -exit scripts/check_vt.tcl
 	@echo "vt fault: check_vt failed on the copy, as it should"
 
-# Rebuild the level from the sources to GDS and views, then run the sign-off
-# command and the project's own checks side by side, each with its own log in
-# build/signoff_steps. Every step runs, and the count says what failed.
-SIGNOFF_STEPS := views full-signoff clock-report-final check-floorplan check-vt scan-shift xcheck picture
-STEP_LOGS := $(CURDIR)/build/signoff_steps
-full-signoff:
-	signoff run signoff/sf_slice.toml -j 12 --out build/signoff_full
+# Floorplan, pin sides and scan chains of a routed layout of either revision
+FLOORPLAN_ODB ?= $(RESULTS)/6_final.odb
+REVISION      ?= A
+check-floorplan-final: $(FLOORPLAN_ODB)
+	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_REVISION=$(REVISION) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(REVISION)
+	grep -q '^check_floorplan: passed' $(LOGS)/check_floorplan_$(REVISION).log
 
-# Insertion delay and port register skew on the routed database, with the
+# Share of standard cells that revision B's ECO added, resized or moved, at
+# most 3% of the base's, and the same check on a copy with 5% moved
+ECO_SHARE_ODB ?= $(ECO_B_RESULTS)/6_final.odb
+eco-share:
+	BASE_ODB=$(ECO_B_BASE) ECO_ODB=$(ECO_SHARE_ODB) openroad -no_init -no_splash -exit scripts/eco_share.tcl
+
+eco-share-fault:
+	mkdir -p build/eco_fault
+	SOURCE_ODB=$(ECO_B_BASE) FAULT_ODB=build/eco_fault/fault.odb openroad -no_init -no_splash -exit tests/faults/eco_moved.tcl
+	! BASE_ODB=$(ECO_B_BASE) ECO_ODB=build/eco_fault/fault.odb openroad -no_init -no_splash -exit scripts/eco_share.tcl
+	@echo "eco fault: eco_share failed on the copy, as it should"
+
+# The sign-off command on each revision
+SIGNOFF_CORES ?= 6
+full-signoff:
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --out build/signoff_full
+
+full-signoff-b:
+	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --out build/signoff_eco_b
+
+# Insertion delay and port register skew on a routed database, with the
 # final report's extraction
 clock-report-final: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef
 
+# Revision B's own checks, each on the ECO's routed layout
+ECO_B_ODB := $(ECO_B_RESULTS)/6_final.odb
+views-b:
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_B_ODB) VIEWS=$(CURDIR)/build/views/revision_b VIEWS_TAG=b
+
+clock-report-b:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_B_ODB) CLOCK_SPEF=$(ECO_B_RESULTS)/6_final.spef CLOCK_TAG=b_
+
+check-floorplan-b:
+	$(MAKE) --no-print-directory check-floorplan-final FLOORPLAN_ODB=$(ECO_B_ODB) REVISION=B
+
+check-vt-b:
+	$(MAKE) --no-print-directory check-vt VT_ODB=$(ECO_B_ODB)
+
+scan-shift-b:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_B_ODB) SCAN_OUT=build/scan_b
+
+picture-b:
+	$(MAKE) --no-print-directory picture PICTURE_GDS=$(ECO_B_RESULTS)/6_final.gds PICTURE_PNG=build/pictures/sf_slice_eco-routed.png
+
+# Rebuild revision A from the sources to GDS and revision B from it by the
+# ECO, then run the sign-off command and the own checks of both side by side,
+# each with its own log in build/signoff_steps. Revision B's checks wait for
+# its ECO. Every step runs, and the count says what failed. The thread counts
+# add up to about 15 cores: each sign-off run 6, the ECO 4 and the own
+# checks one each.
+SIGNOFF_A_STEPS := full-signoff views clock-report-final check-floorplan-final check-vt scan-shift xcheck picture
+SIGNOFF_B_STEPS := full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b eco-share eco-share-fault picture-b
+STEP_LOGS := $(CURDIR)/build/signoff_steps
 signoff: finish
-	@mkdir -p $(STEP_LOGS); \
-	for step in $(SIGNOFF_STEPS); do \
-	    ( $(MAKE) --no-print-directory $$step > $(STEP_LOGS)/$$step.log 2>&1; \
-	      echo $$? > $(STEP_LOGS)/$$step.status ) & \
+	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); \
+	step() { \
+	    name=$$1; shift; start=$$(date +%s); \
+	    echo "signoff: make $$name started"; \
+	    if $(MAKE) --no-print-directory $$name "$$@" > $(STEP_LOGS)/$$name.log 2>&1; then \
+	        result=passed; \
+	    else \
+	        result=failed; \
+	    fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(STEP_LOGS)/$$name.status; \
+	    echo "signoff: make $$name $$result after $$(( $$(date +%s) - start )) s"; \
+	    test $$result = passed; \
+	}; \
+	for name in $(SIGNOFF_A_STEPS); do \
+	    step $$name NUM_CORES=1 & \
 	done; \
+	( if step eco-b NUM_CORES=4; then \
+	      for name in $(SIGNOFF_B_STEPS); do \
+	          step $$name NUM_CORES=1 & \
+	      done; \
+	      wait; \
+	  else \
+	      for name in $(SIGNOFF_B_STEPS); do \
+	          echo "not run, the ECO failed" > $(STEP_LOGS)/$$name.log; \
+	          echo "failed 0" > $(STEP_LOGS)/$$name.status; \
+	      done; \
+	  fi ) & \
 	wait; \
 	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if [ "$$(cat $(STEP_LOGS)/$$step.status)" = 0 ]; then \
-	        echo "signoff: make $$step passed"; \
+	for name in $(SIGNOFF_A_STEPS) eco-b $(SIGNOFF_B_STEPS); do \
+	    read result seconds < $(STEP_LOGS)/$$name.status || result=failed; \
+	    if [ "$$result" = passed ]; then \
+	        echo "signoff: make $$name passed ($$seconds s)"; \
 	        passed=$$((passed + 1)); \
 	    else \
-	        echo "signoff: make $$step failed, see $(STEP_LOGS)/$$step.log"; \
-	        tail -n 5 $(STEP_LOGS)/$$step.log; \
+	        echo "signoff: make $$name failed, last lines of $(STEP_LOGS)/$$name.log:"; \
+	        tail -n 12 $(STEP_LOGS)/$$name.log | sed 's/^/    /'; \
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done; \

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow macro_names.tcl]
 source [file join [file dirname [info script]] .. flow floorplan_plan.tcl]
+source [file join [file dirname [info script]] .. flow eco_b_pins.tcl]
 
 set failures {}
 proc fail {message} {
@@ -171,6 +172,17 @@ if {$max_layer ne "M7"} {
     fail "MAX_ROUTING_LAYER is $max_layer, planned M7"
 }
 set top_level [[[[ord::get_db] getTech] findLayer M7] getRoutingLevel]
+
+# Revision B moves the back-invalidate and acknowledge pins to the north edge
+set revision A
+if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) ne ""} {
+    set revision $::env(CHECK_REVISION)
+}
+if {$revision ni {A B}} {
+    error "check_floorplan: unknown revision $revision"
+}
+puts "check_floorplan: revision $revision pin sides"
+set north_pins {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -198,25 +210,51 @@ foreach bterm [$block getBTerms] {
     }
     if {[catch {sf_pin_side $name} planned]} {
         fail $planned
-    } elseif {$side ne $planned} {
+        continue
+    }
+    if {$revision eq "B" && [regexp {^(bi|ack)_} $name]} {
+        set planned north
+        lappend north_pins [list [expr {[$box xMin] + [$box xMax]}] $name]
+    }
+    if {$side ne $planned} {
         fail "port $name is on the $side edge, planned $planned"
     }
     incr pin_count
 }
 puts "check_floorplan: $pin_count ports checked"
 
+# Revision B's north pins run east to west in the planned order
+if {$revision eq "B"} {
+    set found {}
+    foreach pin [lsort -integer -decreasing -index 0 $north_pins] {
+        lappend found [lindex $pin 1]
+    }
+    if {$found ne [sf_north_pin_order]} {
+        fail "the north edge pins are not in the planned east to west order"
+    } else {
+        puts "check_floorplan: [llength $found] north edge pins in the planned order"
+    }
+}
+
 # Signal wiring above M7
+# The decoder's opcodes 0 to 5 are the path, junction, short, virtual wire
+# and point entries, which carry the current layer; 12 ends the wire.
+set decoder [odb::dbWireDecoder]
+set wired_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fail "net [$net getName] is wired on [[$shape getTechLayer] getName]"
+    incr wired_nets
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode <= 5 && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+            fail "net [$net getName] is wired on [[$decoder getLayer] getName]"
             break
         }
     }
 }
+puts "check_floorplan: $wired_nets routed signal nets checked for wiring above M7"
 
 # Scan flops and chains
 set scan_en_net [[$block findBTerm scan_en] getNet]

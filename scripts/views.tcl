@@ -38,6 +38,5 @@ puts "views: wrote $out/sf_slice_$corner.lib and .spef"
 if {$corner eq "slow"} {
     write_verilog $out/sf_slice.v
     write_abstract_lef -bloat_occupied_layers $out/sf_slice.lef
-    write_sdc -no_timestamp $out/sf_slice.sdc
-    puts "views: wrote $out/sf_slice.v, .lef and .sdc"
+    puts "views: wrote $out/sf_slice.v and .lef"
 }

@@ -162,6 +162,43 @@ Supplies
 
 The block's supply pins are its M9 straps, VDD and VSS, 1.8 um wide, one of each rail every 6 um (VSS 3 um from VDD). They fill 60% of M9 and the M8 straps beneath fill 60% of M8, so little room is left to route over the block. The drop analysis assumes a bump for each rail every 40 um across and 50 um up (see the plan, section Power). The static IR drop limit of 3% per rail is shared between the block and the level above it, since their drops add.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of revision A into ``build/views/revision_a`` and ``make views-b`` those of revision B into ``build/views/revision_b``, each from the routed database of its revision. The cell is named ``sf_slice`` in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Rests on the SRAM views
+   * - ``sf_slice.gds``
+     - Layout, with the SRAM macros as empty cells of their own name
+     - Yes: the kit gives the SRAMs as abstracts, so their layout must be merged from the SRAM provider's GDS
+   * - ``sf_slice.lef``
+     - Abstract with pins and blockages on every layer the block uses
+     - No
+   * - ``sf_slice.v``
+     - Flat netlist of standard cells and SRAM macros
+     - No
+   * - ``sf_slice_slow.spef``, ``sf_slice_fast.spef``
+     - Extracted parasitics of the routed wires, one file per corner
+     - No
+   * - ``sf_slice_slow.lib``, ``sf_slice_fast.lib``
+     - Timing model at SS and FF, ``func`` mode, with the block's own clock tree inside its arcs
+     - Yes: the SRAM Liberty of the kit is characterized at typical only (0.7 V, 25 C), and the same file is used at SS and FF, so every arc whose path runs through an SRAM is an estimate
+   * - ``sf_slice_func.sdc``, ``sf_slice_shift.sdc``, ``sf_slice_capture.sdc``
+     - Constraints of each mode as the tools read them on the netlist
+     - No
+
+The sign-off timing of paths into and out of the SRAMs rests on the same typical-only views, so every slack that the run records give for those paths at SS or FF is an estimate too.
+
+Using the timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``sf_slice_slow.lib`` for setup and ``sf_slice_fast.lib`` for hold in place of the netlist. The model counts from the ``clk`` pin, so its input and output arcs already hold the block's insertion delay. Balance the clock at the level above with the block as one sink at the ``clk`` pin, and do not add the insertion delay of the table in the Clocks section a second time. The AXI4-Lite arcs are referred to ``clk`` too, because the control clock is made inside the block. The model holds only the ``func`` mode. For scan, time the ports with the shift and capture SDC against the netlist and the SPEF.
+
 Test
 ----
 

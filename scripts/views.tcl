@@ -17,6 +17,9 @@ foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+# Propagate the built clocks before the constraints are read, so that the
+# port delays count from the mean register arrival as in sign-off.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

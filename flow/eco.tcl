@@ -150,7 +150,7 @@ report_mode flow "after repair, rerouted nets without parasitics"
 
 # Write the nets to route with their guides
 # The repair and the incremental global route leave more nets without wires
-# than those whose pins changed (313 more in run 013), so every net without
+# than those whose pins changed (313 more in run 015), so every net without
 # wires is routed again.
 set names [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 set guides [open $::env(RESULTS_DIR)/6_0_eco_guides.txt w]

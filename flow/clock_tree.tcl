@@ -272,14 +272,54 @@ puts "sf: clock tree: root feeds [llength $level] regional drivers through $inde
 # The divider's inverted output also feeds the control logic as data. Those
 # loads get an inverter of their own, so that the clock inverter drives the
 # mux alone.
+# Placement can put buffers between the inverter and the mux (run 019), so
+# the search looks through them and the mux is then fed by the inverter.
+set mux_input [$ctl_mux findITerm A1]
+set net [$mux_input getNet]
 set clock_inverter ""
-foreach iterm [[[$ctl_mux findITerm A1] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set clock_inverter [$iterm getInst]
+for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
     }
+    if {$driver eq ""} break
+    set driver_master [[$driver getMaster] getName]
+    if {[string match INV* $driver_master]} {
+        set clock_inverter $driver
+        break
+    }
+    if {![string match BUF* $driver_master]} break
+    set net [[$driver findITerm A] getNet]
 }
-if {$clock_inverter eq "" || ![string match INV* [[$clock_inverter getMaster] getName]]} {
+if {$clock_inverter eq ""} {
     error "clock_tree: the control clock mux is not driven by an inverter"
+}
+if {[$mux_input getNet] ne [[$clock_inverter findITerm Y] getNet]} {
+    set bypassed [$mux_input getNet]
+    $mux_input disconnect
+    $mux_input connect [[$clock_inverter findITerm Y] getNet]
+    puts "sf: clock tree: the control clock mux is fed by [$clock_inverter getName], past $depth buffers"
+
+    # remove buffers left without loads
+    while {$bypassed ne "NULL" && [llength [$bypassed getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$bypassed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "" || $driver eq $clock_inverter} break
+        set next [[$driver findITerm A] getNet]
+        puts "sf: clock tree: [$driver getName] removed, it has no loads left"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $bypassed
+        set bypassed $next
+    }
 }
 set divider_output [[$clock_inverter findITerm A] getNet]
 set inverted_net [[$clock_inverter findITerm Y] getNet]

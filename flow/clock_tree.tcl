@@ -323,8 +323,28 @@ if {[$mux_input getNet] ne [[$clock_inverter findITerm Y] getNet]} {
 }
 set divider_output [[$clock_inverter findITerm A] getNet]
 set inverted_net [[$clock_inverter findITerm Y] getNet]
+
+# Move the divider's other loads behind a buffer beside it
+# Synthesis can hang control logic far away on the divider's output itself.
+# In run 019 two such loads about 150 um off gave the divider 31 fF and a
+# 152 ps slew at SS, which put ctl_clk at 431 ps against its cap of 420 ps.
+set divider_buffer [odb::dbInst_create $block [sf_master BUFx2_ASAP7_75t_SL] sf_ctl_divider_buffer]
+set buffered_net [odb::dbNet_create $block sf_ctl_divider_buffer_out]
+set buffered 0
+foreach iterm [$divider_output getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $clock_inverter} continue
+    $iterm disconnect
+    $iterm connect $buffered_net
+    incr buffered
+}
+[$divider_buffer findITerm A] connect $divider_output
+[$divider_buffer findITerm Y] connect $buffered_net
+$divider_buffer setLocation {*}[$clock_inverter getLocation]
+$divider_buffer setPlacementStatus PLACED
+puts "sf: clock tree: $buffered loads of the divider moved behind sf_ctl_divider_buffer"
+
 set data_inverter [odb::dbInst_create $block [sf_master INVx2_ASAP7_75t_SL] sf_ctl_divider_data]
-[$data_inverter findITerm A] connect $divider_output
+[$data_inverter findITerm A] connect $buffered_net
 set data_net [odb::dbNet_create $block sf_ctl_divider_data_out]
 [$data_inverter findITerm Y] connect $data_net
 set moved 0

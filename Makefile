@@ -93,10 +93,15 @@ eco: $(RESULTS)/6_final.odb
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q '^sf: eco repair done' $(ECO_LOGS)/6_0_eco.log
-	$(ECO_FILES) python3 flow/eco_window.py
-	$(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-	grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route.log
-	$(ECO_FILES) python3 flow/eco_splice.py
+	if [ -s $(ECO_RESULTS)/6_0_eco_nets.txt ]; then \
+	    $(ECO_FILES) python3 flow/eco_window.py && \
+	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route.log && \
+	    $(ECO_FILES) python3 flow/eco_splice.py; \
+	else \
+	    echo "eco: no net to route, the patched layout goes to the fill as it is"; \
+	    cp $(ECO_RESULTS)/6_0_eco.def $(ECO_RESULTS)/6_0_eco_spliced.def; \
+	fi
 	$(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill
 	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -391,13 +396,15 @@ eco-share-fault:
 	! BASE_ODB=$(ECO_B_BASE) ECO_ODB=build/eco_fault/fault.odb openroad -no_init -no_splash -exit scripts/eco_share.tcl
 	@echo "eco fault: eco_share failed on the copy, as it should"
 
-# The sign-off command on each revision
+# The sign-off command on each revision. SIGNOFF_RECORD=--record writes the
+# run's figures into runs/signoff.csv, for a closing run to be committed.
 SIGNOFF_CORES ?= 6
+SIGNOFF_RECORD ?=
 full-signoff:
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --out build/signoff_full
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_full
 
 full-signoff-b:
-	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --out build/signoff_eco_b
+	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco_b
 
 # Insertion delay and port register skew on a routed database, with the
 # final report's extraction

@@ -60,15 +60,17 @@ finish: route
 
 # Timing ECO on the routed database with extracted parasitics, written as the
 # fill stage of the flow variant eco, whose final report and GDS steps then
-# run unchanged. Judge it with signoff -D variant=eco. The parasitics are the
-# final report's extraction; ASAP7 has one set of extraction rules, so the same
-# file serves both corners.
+# run unchanged. Its result is revision A's signed-off layout (CLOSED): when
+# the repair changes no net, the routed layout goes through unchanged. The
+# parasitics are the final report's extraction; ASAP7 has one set of
+# extraction rules, so the same file serves both corners.
 #
 # The repair session writes the patched layout with the changed nets unrouted.
 # A session of its own routes those nets in a window of that layout, with every
 # other net held, and their wiring is spliced back before the fill.
 ECO_RESULTS := $(BUILD)/results/asap7/sf_slice/eco
 ECO_LOGS    := $(BUILD)/logs/asap7/sf_slice/eco
+CLOSED      := $(ECO_RESULTS)
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_WINDOW_MARGIN   ?= 1.2
@@ -88,7 +90,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
-eco: $(RESULTS)/6_final.odb
+eco: finish
 	mkdir -p $(ECO_RESULTS)
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
@@ -120,11 +122,11 @@ eco-check:
 	done
 
 # Revision B: the back-invalidate and acknowledge pins move to the north edge
-# by an ECO on the routed base database, written as the fill stage of the flow
-# variant eco_b. ECO_B_BASE names another routed base, with its extraction in
+# by an ECO on revision A's closed layout, written as the fill stage of the
+# flow variant eco_b. ECO_B_BASE names another routed base, with its extraction in
 # ECO_B_SPEF_SLOW and ECO_B_SPEF_FAST. The changed nets are routed in a window
 # of the patched layout with every other net held, and spliced back.
-ECO_B_BASE      ?= $(RESULTS)/6_final.odb
+ECO_B_BASE      ?= $(CLOSED)/6_final.odb
 ECO_B_SPEF_SLOW ?= $(dir $(ECO_B_BASE))6_final.spef
 ECO_B_SPEF_FAST ?= $(ECO_B_SPEF_SLOW)
 ECO_B_RESULTS   := $(BUILD)/results/asap7/sf_slice/eco_b
@@ -330,7 +332,7 @@ ci:
 	test $$failed -eq 0
 
 # Scan shift simulation through every chain, on the routed database once it exists
-SCAN_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+SCAN_ODB ?= $(firstword $(wildcard $(CLOSED)/6_final.odb $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 SCAN_OUT ?= build/scan
 scan-shift:
 	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_OUT)
@@ -340,7 +342,7 @@ scan-shift-fault:
 
 # Hand-off views of a routed database, one session for each corner and one
 # for the constraints of each mode
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_ODB ?= $(CLOSED)/6_final.odb
 VIEWS     ?= $(CURDIR)/build/views/revision_a
 VIEWS_TAG ?= a
 views: $(VIEWS_ODB)
@@ -358,7 +360,7 @@ views: $(VIEWS_ODB)
 
 # Picture of a routed layout, metals M2 to M9
 PYTHON_EXE ?= python3
-PICTURE_GDS ?= $(RESULTS)/6_final.gds
+PICTURE_GDS ?= $(CLOSED)/6_final.gds
 PICTURE_PNG ?= build/pictures/sf_slice-routed.png
 picture: $(PICTURE_GDS)
 	mkdir -p $(dir $(PICTURE_PNG))
@@ -366,7 +368,7 @@ picture: $(PICTURE_GDS)
 	PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(PYTHON_EXE) scripts/gds_picture.py
 
 # SLVT share of the final database, and the same check on a copy with too many SLVT cells
-VT_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+VT_ODB ?= $(firstword $(wildcard $(CLOSED)/6_final.odb $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 check-vt:
 	CHECK_ODB=$(VT_ODB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
@@ -377,7 +379,7 @@ check-vt-fault:
 	@echo "vt fault: check_vt failed on the copy, as it should"
 
 # Floorplan, pin sides and scan chains of a routed layout of either revision
-FLOORPLAN_ODB ?= $(RESULTS)/6_final.odb
+FLOORPLAN_ODB ?= $(CLOSED)/6_final.odb
 REVISION      ?= A
 check-floorplan-final: $(FLOORPLAN_ODB)
 	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_REVISION=$(REVISION) \
@@ -406,10 +408,10 @@ full-signoff:
 full-signoff-b:
 	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff_eco_b
 
-# Insertion delay and port register skew on a routed database, with the
-# final report's extraction
-clock-report-final: $(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef
+# Insertion delay and port register skew on revision A's closed layout, with
+# the final report's extraction
+clock-report-final: $(CLOSED)/6_final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(CLOSED)/6_final.odb CLOCK_SPEF=$(CLOSED)/6_final.spef
 
 # Revision B's own checks, each on the ECO's routed layout
 ECO_B_ODB := $(ECO_B_RESULTS)/6_final.odb
@@ -431,8 +433,8 @@ scan-shift-b:
 picture-b:
 	$(MAKE) --no-print-directory picture PICTURE_GDS=$(ECO_B_RESULTS)/6_final.gds PICTURE_PNG=build/pictures/sf_slice_eco-routed.png
 
-# Rebuild revision A from the sources to GDS and revision B from it by the
-# ECO, then run the sign-off command and the own checks of both side by side,
+# Rebuild revision A from the sources to GDS and close it by the timing ECO,
+# build revision B from the closed layout by its own ECO, then run the sign-off command and the own checks of both side by side,
 # each with its own log in build/signoff_steps. Revision B's checks wait for
 # its ECO. Every step runs, and the count says what failed. The thread counts
 # add up to about 15 cores: each sign-off run 6, the ECO 4 and the own
@@ -440,7 +442,7 @@ picture-b:
 SIGNOFF_A_STEPS := full-signoff views clock-report-final check-floorplan-final check-vt scan-shift xcheck picture
 SIGNOFF_B_STEPS := full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b eco-share eco-share-fault picture-b
 STEP_LOGS := $(CURDIR)/build/signoff_steps
-signoff: finish
+signoff: eco
 	@rm -rf $(STEP_LOGS); mkdir -p $(STEP_LOGS); \
 	step() { \
 	    name=$$1; shift; start=$$(date +%s); \

@@ -92,8 +92,9 @@ report_mode flow "before repair"
 remove_fillers
 global_route -start_incremental
 
-# Take the SRAM clock buffers off the macros' edge
-source [file join [file dirname [info script]] sram_clock_move.tcl]
+# The tree stage places every clock cell (flow/clock_tree.tcl), and the ECO
+# moves none of them
+set moved {}
 
 # Slew first: on the routed wires, weak hold buffers before the SRAMs' data
 # pins missed the 320 ps limit and slowed those paths.

@@ -4,12 +4,14 @@ include = "signoff/sf_slice.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database stage can be set with -D stage=NAME, for checks that read only
-# the netlist while routing runs, and the flow variant with -D variant=eco for
-# the layout after the timing ECO. Synthesis is the same for both variants.
+# The layout is the timing ECO's result (flow variant eco), which make signoff
+# builds from the routed layout (variant base). -D variant=base judges the
+# routed layout before the ECO, and -D stage=NAME an earlier database of that
+# variant, for checks that read only the netlist while routing runs.
+# Synthesis is the same for both variants.
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/sf_slice/base/1_2_yosys.v"

@@ -4,15 +4,15 @@ include = ["signoff/sf_slice_eco.targets.toml", "signoff/sf_slice.limits.toml"]
 design = "design.json"
 patience = 4
 
-# The base is the routed revision A database that the ECO starts from, and
-# the layout is the ECO's result. -D base=... and -D layout=... judge a trial
-# on another base.
+# The base is revision A's closed layout (after its timing ECO) that the ECO
+# starts from, and the layout is the ECO's result. -D base=... and
+# -D layout=... judge a trial on another base. Synthesis is revision A's.
 [vars]
-base = "build/flow/results/asap7/sf_slice/base"
+base = "build/flow/results/asap7/sf_slice/eco"
 layout = "build/flow/results/asap7/sf_slice/eco_b"
 
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "build/flow/results/asap7/sf_slice/base/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 

@@ -60,11 +60,11 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make cts`, `make route`, `make finish` | Clock trees, the control clock path repair and hold repair in shift and capture, global and detailed routing, final database and GDS |
 | `make clock-report` | Insertion delay and port-register skew of both clocks at both corners |
 | `make xcheck`, `make scan-shift`, `make check-vt` | Four-state reset check, scan shift through every chain, SLVT share |
-| `make signoff` | Rebuilds the level from the sources to GDS and views, then runs the sign-off command and the own checks side by side, each with its log in `build/signoff_steps`. It takes hours and runs outside CI |
+| `make signoff` | Rebuilds revision A from the sources to GDS, closes it by the timing ECO (`make eco`), builds revision B from the closed layout (`make eco-b`), then runs the sign-off command, the views and the own checks of both revisions side by side, each with its log in `build/signoff_steps`. `SIGNOFF_RECORD=--record` writes the figures of both into `runs/signoff.csv`. It takes hours and runs outside CI |
 | `make grid-trial` | Replaces the power grid of a routed database with the one that `flow/pdn.tcl` builds and runs the sign-off command's drop analysis on it, to judge a grid before a full run |
 | `make bumps` | Writes the supply bump points of the sign-off configuration from the grid's M9 straps |
-| `make eco` | Timing ECO on the routed database with its extraction, as the flow variant `eco`: repair and placement, then a route of only the changed nets in a window of the layout with every other net held, spliced back before the fill; `signoff run signoff/sf_slice.toml -D variant=eco` judges it. `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
-| `make eco-b` | Revision B (`sf_slice_eco`) as an ECO on the routed base: the back-invalidate and acknowledge pins move to the north edge, their paths are repaired, and only the changed nets are routed; `ECO_B_BASE` names another routed base. `signoff run signoff/sf_slice_eco.toml` judges it against the locked limits, its own targets and a frozen table of the base |
+| `make eco` | Timing ECO on the routed database with its extraction, as the flow variant `eco`: repair and placement, then a route of only the changed nets in a window of the layout with every other net held, spliced back before the fill. Its result is revision A's signed-off layout, which `signoff run signoff/sf_slice.toml` judges (`-D variant=base` judges the routed layout before it); a repair that changes no net passes the routed layout through. `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
+| `make eco-b` | Revision B (`sf_slice_eco`) as an ECO on revision A's closed layout: the back-invalidate and acknowledge pins move to the north edge, their paths are repaired, and only the changed nets are routed; `ECO_B_BASE` names another routed base. `signoff run signoff/sf_slice_eco.toml` judges it against the locked limits, its own targets and a frozen table of the base |
 | `make port-report` | Worst slack of each port group at one corner, for the revision B budgets |
 | `make views` | Hand-off views of the routed database: GDS, netlist, LEF, SDC, and SPEF and Liberty for each corner |
 

@@ -270,3 +270,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 
      - 018-route-time.rst
+   * - 019
+     - b08465a
+     - revision A from an empty build folder, to detailed route (0 router violations in 54 min); lost with the machine during the final report
+     - -12.6 (global route, 9 endpoints)
+     - 
+     - -29.7 (global route, flow mode, a scan input)
+     - 0
+     - 0 router violations; sign-off DRC not reached
+     - 
+     - 11,295 (global route)
+     - 019-closing-run.rst

@@ -66,7 +66,11 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make eco` | Timing ECO on the routed database with its extraction, as the flow variant `eco`: repair and placement, then a route of only the changed nets in a window of the layout with every other net held, spliced back before the fill. Its result is revision A's signed-off layout, which `signoff run signoff/sf_slice.toml` judges (`-D variant=base` judges the routed layout before it); a repair that changes no net passes the routed layout through. `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
 | `make eco-b` | Revision B (`sf_slice_eco`) as an ECO on revision A's closed layout: the back-invalidate and acknowledge pins move to the north edge, their paths are repaired, and only the changed nets are routed; `ECO_B_BASE` names another routed base. `signoff run signoff/sf_slice_eco.toml` judges it against the locked limits, its own targets and a frozen table of the base |
 | `make port-report` | Worst slack of each port group at one corner, for the revision B budgets |
-| `make views` | Hand-off views of the routed database: GDS, netlist, LEF, SDC, and SPEF and Liberty for each corner |
+| `make views`, `make views-b` | Hand-off views of the signed-off layout of revision A or B, into `build/views/revision_a` or `revision_b`: GDS, netlist, LEF abstract, SDC of each mode, and SPEF and Liberty timing model for SS and FF |
+| `make clock-report-final`, `make clock-report-b` | Insertion delay and port-register skew of both clocks on the routed layout of revision A or B, with its final extraction |
+| `make check-floorplan-final`, `make check-floorplan-b` | Floorplan, pin sides and order, scan chains and wiring layers of the routed layout of revision A or B |
+| `make check-vt-b`, `make scan-shift-b`, `make picture-b` | SLVT share, scan shift through every chain and layout picture of revision B |
+| `make eco-share` | Share of standard cells that revision B's ECO added, resized or moved, against 3% of the base's; `make eco-share-fault` shows it failing on a copy with 5% moved |
 
 `build/` holds every result. It is not part of the repository, so you can make it a link to a folder elsewhere before the first build.
 

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 
 .PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
-	check-floorplan-final eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
+	check-floorplan-final eco-pass eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
 	$(ORFS) synth
@@ -60,10 +60,16 @@ finish: route
 
 # Timing ECO on the routed database with extracted parasitics, written as the
 # fill stage of the flow variant eco, whose final report and GDS steps then
-# run unchanged. Its result is revision A's signed-off layout (CLOSED): when
-# the repair changes no net, the routed layout goes through unchanged. The
+# run unchanged. Its result is revision A's signed-off layout (CLOSED). The
 # parasitics are the final report's extraction; ASAP7 has one set of
 # extraction rules, so the same file serves both corners.
+#
+# The ECO runs one pass for each mode in ECO_MODES, since one session reads
+# the constraints of one mode: the flow's first, which repairs slew, setup
+# and hold, then shift and capture, which repair only the hold misses of the
+# test clocking. Each pass starts from the previous pass's result (the first
+# from the routed layout) and writes the variant eco again. A pass whose
+# repair changes no cell keeps its input's result as it is.
 #
 # The repair session writes the patched layout with the changed nets unrouted.
 # A session of its own routes those nets in a window of that layout, with every
@@ -71,8 +77,9 @@ finish: route
 ECO_RESULTS := $(BUILD)/results/asap7/sf_slice/eco
 ECO_LOGS    := $(BUILD)/logs/asap7/sf_slice/eco
 CLOSED      := $(ECO_RESULTS)
-ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+ECO_MODES   ?= flow shift capture
+ECO_MODE    ?= flow
+ECO_INPUT   ?= $(RESULTS)
 ECO_WINDOW_MARGIN   ?= 1.2
 ECO_FIRST_PASS_SIZE ?= 28
 ECO_REPAIR_PASSES   ?= 16
@@ -90,24 +97,45 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
+FINAL_FILES := 6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.def 6_final.v
 eco: finish
-	mkdir -p $(ECO_RESULTS)
-	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	grep -q '^sf: eco repair done' $(ECO_LOGS)/6_0_eco.log
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	input=$(RESULTS); \
+	for mode in $(ECO_MODES); do \
+	    $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_INPUT=$$input || exit 1; \
+	    input=$(ECO_RESULTS); \
+	done
+	grep -h '^sf: eco .* pass:' $(ECO_LOGS)/6_0_eco_*.log
+
+# One pass of the ECO in mode ECO_MODE on the result in ECO_INPUT
+eco-pass:
+	mkdir -p $(ECO_RESULTS)/input
+	for file in $(FINAL_FILES); do cp $(ECO_INPUT)/$$file $(ECO_RESULTS)/input/$$file || exit 1; done
+	ECO_ODB=$(ECO_RESULTS)/input/6_final.odb ECO_SPEF_SLOW=$(ECO_RESULTS)/input/6_final.spef \
+	ECO_SPEF_FAST=$(ECO_RESULTS)/input/6_final.spef ECO_MODE=$(ECO_MODE) \
+	ECO_CHANGES_FILE=$(ECO_RESULTS)/6_0_eco_changes_$(ECO_MODE).txt \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_MODE)
+	grep -q '^sf: eco repair done' $(ECO_LOGS)/6_0_eco_$(ECO_MODE).log
+	read added swapped removed changed routed placed < $(ECO_RESULTS)/6_0_eco_changes_$(ECO_MODE).txt; \
+	if [ $$((added + swapped + removed + changed + routed + placed)) -eq 0 ]; then \
+	    echo "eco: the $(ECO_MODE) pass changed no cell, its input's result stands"; \
+	    for file in $(FINAL_FILES); do cp $(ECO_RESULTS)/input/$$file $(ECO_RESULTS)/$$file || exit 1; done; \
+	    exit 0; \
+	fi; \
 	if [ -s $(ECO_RESULTS)/6_0_eco_nets.txt ]; then \
 	    $(ECO_FILES) python3 flow/eco_window.py && \
-	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
-	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route.log && \
-	    $(ECO_FILES) python3 flow/eco_splice.py; \
+	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_MODE) && \
+	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route_$(ECO_MODE).log && \
+	    $(ECO_FILES) python3 flow/eco_splice.py || exit 1; \
 	else \
 	    echo "eco: no net to route, the patched layout goes to the fill as it is"; \
 	    cp $(ECO_RESULTS)/6_0_eco.def $(ECO_RESULTS)/6_0_eco_spliced.def; \
-	fi
-	$(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill
-	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill.log
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	fi; \
+	$(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill_$(ECO_MODE) && \
+	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill_$(ECO_MODE).log && \
+	cp $(ECO_RESULTS)/input/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	rm -f $(ECO_RESULTS)/6_final.* && \
+	cp $(ECO_RESULTS)/input/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS_ECO) do-6_report do-gds
 
 # Router DRC of the ECO layout and of the base layout in the same windows,

@@ -5,13 +5,29 @@
 # changed lose their wires and get new guides; eco_route.tcl routes them in a
 # session of their own, and eco_fill.tcl writes the result.
 #
-# ECO_ODB          routed database (6_final.odb of the base variant)
+# ECO_ODB          routed database (6_final.odb of the base variant, or of
+#                  the previous pass)
 # ECO_SPEF_SLOW    extracted parasitics at the slow corner
 # ECO_SPEF_FAST    extracted parasitics at the fast corner
+# ECO_MODE         mode of this pass: flow (default) repairs slew, setup and
+#                  hold with the flow's constraints; shift or capture repairs
+#                  only hold in that test mode
+# ECO_CHANGES_FILE written with the count of added cells, changed masters
+#                  (Vt swaps among them) and nets to route again
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+set eco_mode flow
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+    set eco_mode $::env(ECO_MODE)
+}
+if {$eco_mode ni {flow shift capture}} {
+    error "sf: eco mode $eco_mode is not flow, shift or capture"
+}
+if {![info exists ::env(ECO_CHANGES_FILE)]} {
+    error "sf: eco needs ECO_CHANGES_FILE"
+}
 foreach name {ECO_ODB ECO_SPEF_SLOW ECO_SPEF_FAST} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         error "sf: eco needs $name"
@@ -72,8 +88,12 @@ proc net_signature {net} {
 
 set signatures [dict create]
 set masters [dict create]
+set cell_names [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [footprint [$inst getMaster]]
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set cell_names [$inst getName] [[$inst getMaster] getName]
+    }
 }
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -82,11 +102,13 @@ foreach net [$block getNets] {
 
 # Slack before the ECO
 # The constraints keep input delays with a reference pin, which OpenSTA cannot
-# replace, so one session reads one mode: the flow's, whose free scan enable
-# times the functional and the shift paths together. The sign-off command
-# judges shift and capture on the result.
-read_mode flow
-report_mode flow "before repair"
+# replace (and deleting the clocks to read another mode crashed OpenSTA in
+# run 020), so one session reads one mode. The flow's mode, whose free scan
+# enable times the functional and the shift paths together, comes first; a
+# pass of its own in shift and in capture then repairs the hold misses that
+# only the test clocking shows.
+read_mode $eco_mode
+report_mode $eco_mode "before repair"
 
 # Repair with the routed wires as the estimate for nets that keep them
 remove_fillers
@@ -98,8 +120,10 @@ set moved {}
 
 # Slew first: on the routed wires, weak hold buffers before the SRAMs' data
 # pins missed the 320 ps limit and slowed those paths.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+if {$eco_mode eq "flow"} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Place only new, resized and moved cells
@@ -147,7 +171,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # Slack after the repair
 # The rerouted nets have no wires yet, so these figures are a guide only;
 # sign-off extracts the new layout.
-report_mode flow "after repair, rerouted nets without parasitics"
+report_mode $eco_mode "after repair, rerouted nets without parasitics"
 
 # Write the nets to route with their guides
 # The repair and the incremental global route leave more nets without wires
@@ -182,6 +206,26 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 close $sizes
+
+# Count what changed, so that a pass without changes keeps its input
+set added 0
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    incr kept
+    if {![dict exists $cell_names $name]} {
+        incr added
+    } elseif {[dict get $cell_names $name] ne [[$inst getMaster] getName]} {
+        incr swapped
+    }
+}
+set removed [expr {[dict size $cell_names] - ($kept - $added)}]
+set changes [open $::env(ECO_CHANGES_FILE) w]
+puts $changes "$added $swapped $removed [llength $rerouted] $count $free"
+close $changes
+puts "sf: eco $eco_mode pass: $added cells added, $swapped masters changed, $removed removed, $free placed, [llength $rerouted] nets changed, $count nets to route"
 
 write_def $::env(RESULTS_DIR)/6_0_eco.def
 write_db $::env(RESULTS_DIR)/6_0_eco.odb

@@ -207,6 +207,10 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+# The check judges legality without the padding: the base is the timing
+# ECO's result, whose repair placed its cells without the flow's padding of
+# one site (run 020: 112 cells), and the new cells above were placed with it.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # Count the changes against the base's placed standard cells

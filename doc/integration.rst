@@ -10,7 +10,38 @@ The block takes one clock, ``clk``, at 900 MHz on the south edge. The control cl
 
 The block's clock tree is built to an insertion delay of at most 350 ps on ``clk`` and 420 ps on ``ctl_clk``, so that it balances with the LLC slice and the mesh stop. Port budgets count from the mean clock arrival at the block's registers.
 
-The ``clk`` pin lies on the south edge in the channel between the first pair of bank 0's tag SRAMs, about 137 um from the west edge, and the block's root buffer sits right behind it. Run 014 measured the trees of the block's own clock structure on a placed database with estimated wires (``make clock-report``, placement parasitics): ``clk`` reaches its registers by 302.4 ps at SS (mean 233.1 ps), and ``ctl_clk`` by 340.9 ps at SS. These are estimates until a routed layout of these trees is extracted. Balance the block as a sink with the mean arrival as its insertion delay.
+The ``clk`` pin lies on the south edge in the channel between the first pair of bank 0's tag SRAMs, about 137 um from the west edge, and the block's root buffer sits right behind it. On run 020's closed layout of revision A with its final extraction, ``make clock-report-final`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Latest register
+     - Cap
+   * - ``clk``
+     - SS
+     - 237.5 ps
+     - 348.9 ps
+     - 350 ps
+   * - ``clk``
+     - FF
+     - 170.0 ps
+     - 261.0 ps
+     - 350 ps
+   * - ``ctl_clk``
+     - SS
+     - 263.4 ps
+     - 302.4 ps
+     - 420 ps
+   * - ``ctl_clk``
+     - FF
+     - 162.3 ps
+     - 192.2 ps
+     - 420 ps
+
+The latest registers of ``clk`` are those of one clock gate's cluster in bank 1, channel 0, which also miss the clock slew limit (see the README); the rest arrive well before. The port registers lie within 32.6 ps of the mean at SS on ``clk`` and 17.9 ps on ``ctl_clk``, against windows of 55.6 and 111.1 ps. The sign-off command's own clock check read the mean arrival at the port registers of ``clk`` as 236.2 ps at SS, 191.6 ps at TT and 169.0 ps at FF on the same tree. Balance the block as a sink with the mean arrival as its insertion delay. Revision B keeps this tree unchanged.
 
 Resets
 ------
@@ -149,13 +180,13 @@ The pins are on M5, each 0.024 um wide and 0.084 um deep from the die edge, whic
      - input
      - 242.220 to 239.100
 
-The x figures are those of the trial on run 008's database (run 016). The script finds them from the core outline, the macros and the M5 straps, so a base with the same floorplan and grid gives the same places.
+The x figures are those of run 020's revision B, which placed the 91 pins on M5 from 308.940 um to 239.100 um, 16 tracks apart, the same places as the earlier trial on run 008's database (run 016). The script finds them from the core outline, the macros and the M5 straps, so a base with the same floorplan and grid gives the same places.
 
 The changes from revision A are:
 
 * The 91 ``bi_*`` and ``ack_*`` pins are on the north edge on M5, in the order above, where revision A has them on the east edge on M4 in the order that the pin placer chose.
 * The outside delay is 500 ps on the request inputs and 550 ps on the response outputs, against 400 ps in revision A (see Port timing). The other budgets are unchanged.
-* A few cells on the paths between the moved pins and their registers are added, resized or moved by the ECO. The clock tree, the registers, the macros and the logic function are those of revision A.
+* The ECO may add, resize or move cells on the paths between the moved pins and their registers; in run 020 it changed none and rerouted only the 91 pins' nets. The clock tree, the registers, the macros and the logic function are those of revision A.
 
 Supplies
 --------

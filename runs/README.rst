@@ -281,3 +281,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 11,295 (global route)
      - 019-closing-run.rst
+   * - 020
+     - e91748b, 1dbc4c8, c4b9ca6
+     - both revisions from an empty build folder to GDS and sign-off: ``make finish``, then ``make signoff`` with the timing ECO in three passes; revision B's chain again after a fix of its placement check
+     - -37.9 (sign-off, after the ECO; -30.3 before it)
+     - -883 (sign-off; -640.6 before the ECO, flow mode)
+     - +10.0 (sign-off, after the ECO; -13.8 before it)
+     - 0
+     - 0 router violations before the ECO; after it 129 router rule violations (7 shorts) and 22 DRC markers of M4.S.2 and M2.S.6; SIGNOFF FAIL
+     - 80,001 (closed layout, fill and taps excluded)
+     - 11,315
+     - 020-closing-run.rst

@@ -2,45 +2,51 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Routed layout](runs/008-routed.png)
+![Routed layout of revision A](runs/020-routed.png)
 
-The picture is the flow's final report image of run 008's routed database. It shows the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, and the spine between the rows, spread into the north-east corner.
+The picture is the flow's final routing image of run 020's closed layout of revision A, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
 
 ## Status
 
-The design is not signed off. Run 008 rebuilt revision A from an empty build folder to GDS, and `make signoff` ran to a verdict on its routed layout: the sign-off command passed 23 checks, LVS, equivalence, the RTL comparison, gate-level simulation, crossings, power and routing among them, and failed six: setup and hold, slew, port skew, IR drop, two DRC rules of the power grid, and the record of figures (SIGNOFF FAIL). The figures are in `runs/008-full-pass.rst`.
+**Neither revision is signed off.** Run 020 rebuilt revision A from an empty build folder of a clean checkout on a new machine, closed it by the timing ECO and built revision B from it, then ran the sign-off command and the own checks of both (record `runs/020-closing-run.rst`). The flow to GDS took 2 h 54 min at 12 threads, its detailed route 68 minutes to no violation (run 008: 3 h 36 min). Every own check of revision A passed, the insertion delay of `clk` among them at 348.9 ps against 350 ps. The sign-off command failed revision A (SIGNOFF FAIL: 22 checks passed; routing, DRC, LVS, slack and electrical failed; clocks open on its pending row) on four classes, each with its cause in `signoff/pending`:
 
-Since then:
+- **Clock slew:** 91 of 10,318 clock pins exceed 60 ps at TT, the worst at 176.8 ps. The clock gate clusters of the tree stage are too wide for one gate, and the ECO leaves clock nets alone.
+- **Setup:** -37.9 ps at SS in `func`, 63 endpoints, after the ECO (-30.3 ps and 57 endpoints before it). The ECO's repair judged the nets it changed without parasitics, so a buffer it added drove 51.6 fF with a 110 ps slew once routed.
+- **Slew:** 15 pins over 320 ps at SS, the scan enable pins of two clock gates at 408 ps, on a net that the ECO rerouted.
+- **LVS, routing and DRC:** seven shorts and 129 router rule violations in all, each between a net that the ECO routed and one that it held as fixed wiring, against which the router checks fewer rules; the DRC deck finds 22 markers of two spacing rules. The routed layout before the ECO had no router violation.
 
-- The power grid was rebuilt (run 009: 0.94% and 1.30% drop on run 008's routed database with only the grid replaced). The grid alone, streamed to GDS, breaks no DRC rule beyond those that stock blocks break (run 013).
-- Review case 21 is fixed in the RTL, which reopened the freeze: a class at its cap now stops only its own allocating reads, and the new per-core output `req_stop` lets the requester hold them back. The other classes keep one lookup every two cycles (`capped_class`, 2.000 cycles, against 2.913 before).
-- Both clock trees are built by the flow's own script instead of the tree builder (run 014). On run 010's placement they read 302.6 ps on `clk` and 342.0 ps on `ctl_clk` at SS on the tree database, against caps of 350 and 420 ps, where the builder's tree read 484.4 ps.
-- Run 016 rebuilt revision A from synthesis with the new RTL and clock trees up to global routing. It is the first layout of the RTL as it now stands. No layout of either has been detail-routed and extracted yet.
-- The timing ECO now routes only the changed nets, in a window of the layout with every other net held (run 015), but its first pass still takes 23 to 31 minutes on a die-wide patch, and the run stopped before the fill.
-- Revision B is written as an ECO on the routed base (`make eco-b`, `signoff/sf_slice_eco.toml`) and was tried on run 008's routed layout (run 016): all 91 pins moved, 13 of 85,900 cells resized or moved against a limit of 3%, the changed nets routed in 7.5 minutes; the sign-off command's equivalence, frozen and placement checks pass on it. It has not run on a base of the current RTL, and `make signoff` does not build it yet.
-- CI runs its parts side by side in about 28 minutes (43 before).
+Hold now passes in every mode and at every corner after the ECO, as do the port registers (within 32.6 ps of the mean arrival against 55.6 ps), static IR drop (0.95% and 1.17%), equivalence, the RTL comparison, gate-level simulation, structure, crossings, placement and the bench. Revision B was built from the closed layout by its own ECO: all 91 back-invalidate and acknowledge pins moved to the north edge on M5 in the planned order, no cell was added, resized or moved (0% against 3%), and its 91 nets were routed in a window in 6.3 minutes with no violation. In `make signoff` the ECO first stopped at its placement check, which held the timing ECO's cells to the flow's padding; after the fix (commit c4b9ca6) its chain ran again by hand with the same steps. Its sign-off keeps revision A's misses (setup, slew, clock slew, the seven shorts) and passes equivalence to the frozen RTL, the frozen table against revision A, hold with the revision B port budgets and IR drop; its routing, DRC, gate-level simulation, RTL comparison, mutant and goal checks were still running when this was written (see the run record).
+
+The run recorded revision A's sign-off figures in `runs/signoff.csv` (written by the sign-off command with `--record`); a later run is compared against them within 2%.
 
 Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Revision A, run 020 | Revision B, run 020 |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | WNS -84.3 ps in `func` at SS with extracted parasitics, 530 of 23,975 endpoints: missed (run 008, the RTL before the class stop). The current RTL reads -5.6 ps at 6 endpoints at global route, in the flow's view; not yet routed | runs 008 and 017 |
-| Hold | 8 ps uncertainty at SS and FF | -13.6 ps at FF in every mode, 56 endpoints at SRAM data inputs: missed (run 008). +10.0 ps at global route on the current RTL | runs 008 and 017 |
-| Insertion delay | 350 ps on clk, 420 ps on ctl_clk | 529.0 ps on clk: missed, with the tree builder's tree on run 008's routed layout. The own trees read 299.5 ps on clk (214.9 ps at FF) and 361.3 ps on ctl_clk at SS on the tree database of the current RTL, with placement parasitics; not yet routed | run 008 `make clock-report-final`; run 017 `make clock-report` |
-| Port registers | within 55.6 ps of the mean arrival on clk | +84.4 ps at SS on run 008's routed layout: missed. -48.7 ps at SS with the own trees on the tree database of the current RTL (a reset synchronizer beside the clock pin); -27.3 ps with every route from the root given the same repeater count, in a tree-stage trial on run 017's placement | runs 008, 017 and 014 (trial M) |
-| Lookup rate | one lookup every 2 cycles | 2.000 cycles | bench `workload` in `signoff --only lock,design,bench,mutants,coverage` on commit 3db921d with the review runs of commit 242f4f9 |
-| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles | the same run |
-| Request to response | at most 6 cycles | 5 cycles, both arrival parities | the same run |
-| Placed cells | about 50,000 | 85,269 placed with the taps, 85,900 routed in run 008 with fill excluded (the planned size is corrected, see run 001) | runs 017 and 008 |
-| Starting utilization | 53% at about 1.3:1 | 54.0%, core 310.8 x 239.0 um, 1.301:1 | run 001 |
-| SLVT share | at most 25% of cells | 9.5% of 85,900 cells routed (run 008, `make check-vt`); 6.0% after placement in run 017 | runs 008 and 017 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) with the review bench; 86.7% and 85% by the main bench alone, which binds at a release. Three survivors change nothing the ports can show (see the verification document) | the same run |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches by the main bench | the same run |
-| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (2.913 before the class stop was built) | `make review`, run `capped_class` |
-| RTL against netlist, equivalence, structure, crossings | pass | pass on run 008's routed layout; the eight netlist checks of the sign-off command, gate-level simulation and the RTL comparison among them, pass on run 017's globally routed database of the current RTL, with the cloned clock gates | runs 008 and 017 |
-| Gate-level simulation | the bench passes on the synthesized and final netlists | pass (22 of 22 items) | run 008, `make signoff` |
-| Static IR drop | at most 3% per rail | 5.70% on VDD, 4.88% on VSS on run 008's routed layout: missed; 0.94% and 1.30% with the new grid in its place | run 008 `make signoff`; run 009 `make grid-trial` |
-| DRC and LVS | clean | LVS pass; DRC: 179 and 81 markers of two rules at the first grid's stacked vias, in 160 of 800 windows: missed (run 008). The new grid alone breaks no rule beyond those that stock blocks break (run 013); no routed layout of it has been checked | runs 008 and 013 |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | -37.9 ps in `func` at SS, 63 of 24,453 endpoints: missed (sign-off, closed layout) | -37.9 ps in `func` at SS, 63 endpoints, revision A's own paths: missed; the moved pins' paths pass (sign-off) |
+| Hold | at SS, TT and FF in every mode | pass (sign-off) | pass, with the revision B port budgets (sign-off) |
+| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 348.9 ps on clk, 302.4 ps on ctl_clk at SS (`make clock-report-final`) | 348.9 ps on clk, 302.4 ps on ctl_clk at SS, the same tree (`make clock-report-b`) |
+| Port registers | within 55.6 ps of the mean arrival on clk | 32.6 ps at SS (`make clock-report-final`); 32.6 ps at SS by the sign-off command | 32.7 ps at SS (`make clock-report-b`) |
+| Clock slew | at most 60 ps at TT at registers' clock pins | 176.8 ps, 91 of 10,318 pins over: missed (sign-off) | the same tree: 176.7 ps, 89 pins over: missed (sign-off) |
+| Slew, capacitance, fanout | 320 ps | 15 pins over at SS, worst 408 ps at clock gates' scan enable: missed (sign-off) | as revision A: missed (sign-off) |
+| Static IR drop | at most 3% per rail | 0.95% on VDD and 1.17% on VSS at 178 mW (sign-off) | 0.95% on VDD and 1.17% on VSS (sign-off) |
+| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | LVS: 7 shorts on M2 and M4; routing rules: 129 violations between ECO-routed and held nets; DRC: 21 markers of M4.S.2 and one of M2.S.6 in 160 of 800 windows: missed (sign-off). The first grid's markers of run 008 are gone. Antennas: not applicable, the kit has no antenna rules | LVS: revision A's 7 shorts: missed (sign-off); routing rules and DRC: not finished when this was written |
+| Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the frozen RTL, and the frozen table against revision A's closed layout: 6 of 6 (sign-off) |
+| Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | not finished when this was written |
+| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge on M5 in the planned order (`make check-floorplan-b`); 0 of 80,001 cells added, resized or moved (`make eco-share`); 91 nets rerouted in a window in 6.3 minutes |
+| SLVT share | at most 25% of cells | 7.8% of 80,001 cells (`make check-vt`) | 7.8% (`make check-vt-b`) |
+| Floorplan, pin sides, scan chains | as planned | pass (`make check-floorplan-final`) | pass, revision B's pin sides (`make check-floorplan-b`) |
+| Scan shift | every chain shifts | pass, 2,486 bits over 8 chains (`make scan-shift`) | pass, 2,486 bits over 8 chains (`make scan-shift-b`) |
+| Lookup rate | one lookup every 2 cycles | 2.000 cycles | the same RTL |
+| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles | the same RTL |
+| Request to response | at most 6 cycles | 5 cycles, both arrival parities | the same RTL |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) in control logic (sign-off) | the same RTL |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches (sign-off) | the same RTL |
+| Placed cells | about 50,000 | 80,001 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 80,001, none changed by its ECO |
+| Starting utilization | 53% at about 1.3:1 | 54.3%, core 310.82 x 238.95 um, 1.301:1 (`make check-floorplan-final`) | the same floorplan |
+
+Figures marked sign-off come from `make signoff` in run 020 (`signoff run signoff/sf_slice.toml`, and `signoff/sf_slice_eco.toml` for revision B); the commits are e91748b for the flow to GDS, 1dbc4c8 for the ECO and the sign-off of revision A, and c4b9ca6 for revision B's ECO and sign-off. The bench figures are the sign-off command's bench runs in the same run.
 
 ## Tools
 

@@ -1,7 +1,7 @@
 Closing Run of Both Revisions
 =============================
 
-This run rebuilt revision A from an empty build folder of a clean checkout on a new machine, at 12 threads, closed it by the timing ECO, built revision B from the closed layout by its own ECO, and ran the sign-off command and the own checks of both revisions. ``make finish NUM_CORES=12`` ran on the scripts of commit e91748b, the same scripts as run 019 for every stage up to the GDS. ``make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record`` then continued in the same checkout on commit 1dbc4c8, which changed only what follows the GDS: the ECO in one pass a mode, revision A's sign-off on the ECO's result and revision B built from it. The sign-off steps read the emptied pending list of commit 77ff891. No stage before the ECO ran twice.
+This run rebuilt revision A from an empty build folder of a clean checkout on a new machine, at 12 threads, closed it by the timing ECO, built revision B from the closed layout by its own ECO, and ran the sign-off command and the own checks of both revisions. ``make finish NUM_CORES=12`` ran on the scripts of commit e91748b, the same scripts as run 019 for every stage up to the GDS. ``make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record`` then continued in the same checkout on commit 1dbc4c8, which changed only what follows the GDS: the ECO in one pass a mode, revision A's sign-off on the ECO's result and revision B built from it. The sign-off steps read the pending list of commit c293938, which held only the clock slew rows. No stage before the ECO ran twice.
 
 Stages of revision A
 --------------------
@@ -35,6 +35,19 @@ From the flow's own log table (``Elapsed/s``) and the files' times. The tree sta
    * - Fill, final report with extraction, GDS
      - 11.3 min
      -
+
+The global route's congestion report (after its repair):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              898760        363681           40.46%             0 /  0 /  0
+   M3             1338154        609891           45.58%             0 /  0 /  0
+   M4             1236088        421725           34.12%             0 /  0 /  0
+   M5             1508772        368525           24.43%             0 /  0 /  0
+   M6             1246667        271566           21.78%             0 /  0 /  0
+   M7             1264004         86097            6.81%             0 /  0 /  0
+   Total          7492445       2121485           28.31%             0 /  0 /  0
 
 The whole rebuild to GDS took 2 h 54 min (12:38 to 15:32). The detailed route met the same violation counts after every pass as run 019 (25,917, 3,377, 2,196, 80, 9, 6, 5, 5, 0), but took 67.6 min against 56.3 min: while it ran, up to five single-threaded timing sessions on the globally routed database shared the machine (below), and its second pass took 12.0 min against 7.5.
 

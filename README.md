@@ -40,7 +40,7 @@ Every miss is listed in `signoff/pending`, which also holds the misses of the pr
 | Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench, run 020) | the same RTL |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench, run 020) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench, run 020) | the same RTL |
-| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`, before run 020); in run 020 the sign-off's extra bench, `capped_class` among its runs, passed | the same RTL |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`, on the same RTL before run 020; not run again in run 020) | the same RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) in control logic (sign-off) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches (sign-off) | the same RTL |
 | Placed cells | about 50,000 | 80,001 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 80,001, none changed by its ECO |

@@ -203,7 +203,7 @@ The ECO moved all 91 ``bi_*`` and ``ack_*`` pins to M5 on the north edge, from 3
    * - ``make full-signoff-b``
      - see below
 
-``signoff run signoff/sf_slice_eco.toml -j 6 --record --out build/signoff_eco_b`` (``make full-signoff-b``) on revision B's layout, as far as it had run when this record was written:
+``signoff run signoff/sf_slice_eco.toml -j 6 --record --out build/signoff_eco_b`` (``make full-signoff-b``) on revision B's layout:
 
 .. code-block:: text
 
@@ -232,8 +232,19 @@ The ECO moved all 91 ``bi_*`` and ``ack_*`` pins to M5 on the north edge, from 3
    PASS  constrained  26 of 26 items passed, 2364 s
    OPEN  clocks       15 of 18 items passed, 2365 s
    PASS  sdc          29 of 29 items passed, 2366 s
+   PASS  gatesim      22 of 22 items passed, 2852 s
+   PASS  rtl          7 of 7 items passed, 3442 s
+   FAIL  routing      3 of 17 items passed, 3512 s
+   FAIL  drc          3 of 5 items passed, 4346 s
+   PASS  mutants      2 of 2 items passed, 4404 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        12 of 12 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   figures: bench_rsp_latency_cycles=5 bench_lookup_interval_cycles=2 bench_bi_interval_cycles=6.574 synth_cells=71008 die_area_um2=76726 core_area_um2=74271 cell_area_um2=11314 wire_length_um=1.2388e+06 power_mw=177.62 period_ns=1.111 setup_slack_ns=-0.037909 hold_slack_ns=0.009959 timed_endpoints=73962 exceptions=8 excepted_endpoints=82 multicycles=3 eco_added_pct=0 eco_resized_pct=0 eco_moved_pct=0 eco_changed_pct=0
+   SIGNOFF FAIL sf_slice_eco (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical; open: clocks; not applicable: antenna, rebuilt, levels, faults, record
 
-Revision B keeps revision A's misses: setup -37.9 ps at SS in ``func`` on the same 63 endpoints, the slew of the clock gates' scan enable pins, the seven shorts and the clock slew (89 pins over, on its pending row). Equivalence to the frozen RTL and the frozen table against revision A's closed layout pass, and so does hold with revision B's port budgets. Its remaining checks had not finished.
+Revision B keeps revision A's misses: setup -37.9 ps at SS in ``func`` on the same 63 endpoints, the slew of the clock gates' scan enable pins, the seven shorts with the same router rule violations and DRC markers, and the clock slew (89 pins over, on its pending row). Its own route added no violation. Equivalence to the frozen RTL, the frozen table against revision A's closed layout, hold with revision B's port budgets and its 12 goals, the 3% share among them, pass.
 
 Own checks
 ----------

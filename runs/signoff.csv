@@ -15,3 +15,23 @@ sf_slice,setup_slack_ns,-0.037905
 sf_slice,synth_cells,71008
 sf_slice,timed_endpoints,73962
 sf_slice,wire_length_um,1.22761e+06
+sf_slice_eco,bench_bi_interval_cycles,6.574
+sf_slice_eco,bench_lookup_interval_cycles,2
+sf_slice_eco,bench_rsp_latency_cycles,5
+sf_slice_eco,cell_area_um2,11314.5
+sf_slice_eco,core_area_um2,74271.4
+sf_slice_eco,die_area_um2,76726.3
+sf_slice_eco,eco_added_pct,0
+sf_slice_eco,eco_changed_pct,0
+sf_slice_eco,eco_moved_pct,0
+sf_slice_eco,eco_resized_pct,0
+sf_slice_eco,excepted_endpoints,82
+sf_slice_eco,exceptions,8
+sf_slice_eco,hold_slack_ns,0.009959
+sf_slice_eco,multicycles,3
+sf_slice_eco,period_ns,1.111
+sf_slice_eco,power_mw,177.616
+sf_slice_eco,setup_slack_ns,-0.037909
+sf_slice_eco,synth_cells,71008
+sf_slice_eco,timed_endpoints,73962
+sf_slice_eco,wire_length_um,1.23878e+06

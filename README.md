@@ -15,9 +15,9 @@ The picture is the flow's final routing image of run 020's closed layout of revi
 - **Slew:** 15 pins over 320 ps at SS, the scan enable pins of two clock gates at 408 ps, on a net that the ECO rerouted.
 - **LVS, routing and DRC:** seven shorts and 129 router rule violations in all, each between a net that the ECO routed and one that it held as fixed wiring, against which the router checks fewer rules; the DRC deck finds 22 markers of two spacing rules. The routed layout before the ECO had no router violation.
 
-Hold now passes in every mode and at every corner after the ECO, as do the port registers (within 32.6 ps of the mean arrival against 55.6 ps), static IR drop (0.95% and 1.17%), equivalence, the RTL comparison, gate-level simulation, structure, crossings, placement and the bench. Revision B was built from the closed layout by its own ECO: all 91 back-invalidate and acknowledge pins moved to the north edge on M5 in the planned order, no cell was added, resized or moved (0% against 3%), and its 91 nets were routed in a window in 6.3 minutes with no violation. In `make signoff` the ECO first stopped at its placement check, which held the timing ECO's cells to the flow's padding; after the fix (commit c4b9ca6) its chain ran again by hand with the same steps. Its sign-off keeps revision A's misses (setup, slew, clock slew, the seven shorts) and passes equivalence to the frozen RTL, the frozen table against revision A, hold with the revision B port budgets and IR drop; its routing, DRC, gate-level simulation, RTL comparison, mutant and goal checks were still running when this was written (see the run record).
+Hold now passes in every mode and at every corner after the ECO, as do the port registers (within 32.6 ps of the mean arrival against 55.6 ps), static IR drop (0.95% and 1.17%), equivalence, the RTL comparison, gate-level simulation, structure, crossings, placement and the bench. Revision B was built from the closed layout by its own ECO: all 91 back-invalidate and acknowledge pins moved to the north edge on M5 in the planned order, no cell was added, resized or moved (0% against 3%), and its 91 nets were routed in a window in 6.3 minutes with no violation. In `make signoff` the ECO first stopped at its placement check, which held the timing ECO's cells to the flow's padding; after the fix (commit c4b9ca6) its chain ran again by hand with the same steps. Its sign-off keeps revision A's misses (setup, slew, clock slew, the seven shorts) and passes equivalence to the frozen RTL, the frozen table against revision A, hold with the revision B port budgets and IR drop; gate-level simulation and the RTL comparison pass too, and its routing check finds revision A's violations and none more. The command failed revision B on the same classes as revision A (SIGNOFF FAIL: 23 checks passed, its 12 goals among them, with the revision B port budgets and the 3% share; routing, DRC, LVS, slack and electrical failed; clocks open on its pending row).
 
-The run recorded revision A's sign-off figures in `runs/signoff.csv` (written by the sign-off command with `--record`); a later run is compared against them within 2%.
+The run recorded the sign-off figures of both revisions in `runs/signoff.csv` (written by the sign-off command with `--record`); a later run is compared against them within 2%.
 
 Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
 
@@ -30,9 +30,9 @@ Every miss is listed in `signoff/pending`, which also holds the misses of the pr
 | Clock slew | at most 60 ps at TT at registers' clock pins | 176.8 ps, 91 of 10,318 pins over: missed (sign-off) | the same tree: 176.7 ps, 89 pins over: missed (sign-off) |
 | Slew, capacitance, fanout | 320 ps | 15 pins over at SS, worst 408 ps at clock gates' scan enable: missed (sign-off) | as revision A: missed (sign-off) |
 | Static IR drop | at most 3% per rail | 0.95% on VDD and 1.17% on VSS at 178 mW (sign-off) | 0.95% on VDD and 1.17% on VSS (sign-off) |
-| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | LVS: 7 shorts on M2 and M4; routing rules: 129 violations between ECO-routed and held nets; DRC: 21 markers of M4.S.2 and one of M2.S.6 in 160 of 800 windows: missed (sign-off). The first grid's markers of run 008 are gone. Antennas: not applicable, the kit has no antenna rules | LVS: revision A's 7 shorts: missed (sign-off); routing rules and DRC: not finished when this was written |
+| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | LVS: 7 shorts on M2 and M4; routing rules: 129 violations between ECO-routed and held nets; DRC: 21 markers of M4.S.2 and one of M2.S.6 in 160 of 800 windows: missed (sign-off). The first grid's markers of run 008 are gone. Antennas: not applicable, the kit has no antenna rules | LVS and routing rules: revision A's 7 shorts and the same router rule violations, none added by its own route: missed (sign-off); DRC: the same 21 and 1 markers as revision A: missed (sign-off) |
 | Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the frozen RTL, and the frozen table against revision A's closed layout: 6 of 6 (sign-off) |
-| Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | not finished when this was written |
+| Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | pass, 22 of 22 items (sign-off) |
 | Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge on M5 in the planned order (`make check-floorplan-b`); 0 of 80,001 cells added, resized or moved (`make eco-share`); 91 nets rerouted in a window in 6.3 minutes |
 | SLVT share | at most 25% of cells | 7.8% of 80,001 cells (`make check-vt`) | 7.8% (`make check-vt-b`) |
 | Floorplan, pin sides, scan chains | as planned | pass (`make check-floorplan-final`) | pass, revision B's pin sides (`make check-floorplan-b`) |

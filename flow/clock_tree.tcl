@@ -36,9 +36,39 @@ proc sf_bisect {items count} {
         [sf_bisect [lrange $sorted $cut end] [expr {$count - $low_count}]]]
 }
 
-proc sf_groups {items size} {
+# Split items into groups of at most size items, each spanning at most span
+# um of width plus height (no limit if span is 0)
+# Run 020's groups were cut by count alone, and a gate whose 16 registers lay
+# over 46 x 46 um gave them a 177 ps slew at TT. A group wider than the span
+# is cut in two again, across its longer side, until it fits or holds two
+# items.
+proc sf_span {group} {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc sf_fit_span {group span} {
+    if {[llength $group] <= 2 || [sf_span $group] <= $span} {
+        return [list $group]
+    }
+    lassign [sf_bisect $group 2] low high
+    return [concat [sf_fit_span $low $span] [sf_fit_span $high $span]]
+}
+
+proc sf_groups {items size span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count [expr {([llength $items] + $size - 1) / $size}]
-    return [sf_bisect $items $count]
+    set groups {}
+    foreach group [sf_bisect $items $count] {
+        if {$span > 0} {
+            lappend groups {*}[sf_fit_span $group [expr {$span * $dbu}]]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
 }
 
 proc sf_centre {group} {
@@ -96,10 +126,10 @@ proc sf_clock_loads {net skip} {
 }
 
 # Give each group of registers a leaf buffer
-proc sf_leaf_buffers {registers size master prefix} {
+proc sf_leaf_buffers {registers size span master prefix} {
     set leaves {}
     set index 0
-    foreach group [sf_groups $registers $size] {
+    foreach group [sf_groups $registers $size $span] {
         lassign [sf_centre $group] x y
         lassign [sf_driver $master "${prefix}_$index" $x $y A Y] inst net input
         foreach item $group {
@@ -116,7 +146,7 @@ proc sf_leaf_buffers {registers size master prefix} {
 
 # Clone each clock gate for each group of its registers
 # The first group stays on the original gate.
-proc sf_gate_clones {gates size master prefix} {
+proc sf_gate_clones {gates size span master prefix} {
     set block [ord::get_db_block]
     set leaves {}
     set clones 0
@@ -136,7 +166,7 @@ proc sf_gate_clones {gates size master prefix} {
         [$gate findITerm CLK] disconnect
         $gate swapMaster $master
         set first 1
-        foreach group [sf_groups $sinks $size] {
+        foreach group [sf_groups $sinks $size $span] {
             lassign [sf_centre $group] x y
             if {$first} {
                 set inst $gate
@@ -171,14 +201,24 @@ set ctl_mux [$block findInst u_clock_reset.u_ctl_clk_mux]
 # A clock gate drives at most 16 registers and a leaf buffer 24, which puts
 # gated and ungated registers within a few picoseconds of each other. The
 # control clock mux stays on the port net.
+# The spans keep the registers' clock slew under 60 ps at TT. On run 020's
+# routed layout (width plus height of each driver's loads against the worst
+# slew at them, TT, extracted): gates spanning at most 45 um gave at most
+# 48 ps and the 40 wider than 55 um up to 177 ps; leaf buffers spanning at
+# most 60 um gave at most 47 ps and the five wider ones 74 to 98 ps; taps
+# spanning at most 80 um gave their loads at most 44 ps and the ten wider
+# ones up to 97 ps.
 set leaf_cell BUFx6f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_sinks 24
 set gate_sinks 16
+set leaf_span 60
+set gate_span 45
+set tap_span 80
 lassign [sf_clock_loads $port_net [list $ctl_mux]] registers gates
 puts "sf: clock tree: [llength $registers] ungated registers, [llength $gates] clock gates on the port net"
-set leaves [sf_leaf_buffers $registers $leaf_sinks [sf_master $leaf_cell] sf_clock_leaf]
-lappend leaves {*}[sf_gate_clones $gates $gate_sinks [sf_master $gate_cell] sf_clock_gate]
+set leaves [sf_leaf_buffers $registers $leaf_sinks $leaf_span [sf_master $leaf_cell] sf_clock_leaf]
+lappend leaves {*}[sf_gate_clones $gates $gate_sinks $gate_span [sf_master $gate_cell] sf_clock_gate]
 
 # SRAM clock buffers beside their pins
 set sram_cell BUFx12f_ASAP7_75t_SL
@@ -195,10 +235,10 @@ set ::sf_sram_clock_pins {}
 puts "sf: clock tree: $index SRAM clock buffers"
 
 # Give each group of loads a driver
-proc sf_level {loads size master prefix} {
+proc sf_level {loads size span master prefix} {
     set drivers {}
     set index 0
-    foreach group [sf_groups $loads $size] {
+    foreach group [sf_groups $loads $size $span] {
         lassign [sf_box_centre $group] x y
         lassign [sf_driver $master "${prefix}_$index" $x $y A Y] inst net input
         foreach item $group {
@@ -214,10 +254,10 @@ proc sf_level {loads size master prefix} {
 # Taps and trunk levels up to a few regional drivers
 set tap_cell BUFx12f_ASAP7_75t_SL
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set level [sf_level $leaves 8 [sf_master $tap_cell] sf_clock_tap]
+set level [sf_level $leaves 8 $tap_span [sf_master $tap_cell] sf_clock_tap]
 set depth 0
 while {[llength $level] > 6} {
-    set level [sf_level $level 4 [sf_master $trunk_cell] "sf_clock_trunk${depth}"]
+    set level [sf_level $level 4 0 [sf_master $trunk_cell] "sf_clock_trunk${depth}"]
     incr depth
 }
 
@@ -360,12 +400,15 @@ $clock_inverter swapMaster [sf_master INVx3_ASAP7_75t_SL]
 puts "sf: clock tree: $moved data loads moved off the control clock inverter"
 
 # Control clock tree
-# One driver at the centre of the control registers feeds their leaf buffer
-# and the gates' clones, so that the tree builder has nothing left to build.
+# One driver at the centre of the control registers feeds taps of eight
+# leaves each, which feed the leaf buffers and the gates' clones, so that the
+# tree builder has nothing left to build. In run 020 the driver fed its 19
+# leaves over 38 x 110 um itself, with a 139 ps slew at TT at their inputs.
 set ctl_net [[$ctl_mux findITerm Y] getNet]
 lassign [sf_clock_loads $ctl_net {}] registers gates
-set ctl_leaves [sf_leaf_buffers $registers $leaf_sinks [sf_master $leaf_cell] sf_ctl_clock_leaf]
-lappend ctl_leaves {*}[sf_gate_clones $gates $gate_sinks [sf_master $gate_cell] sf_ctl_clock_gate]
+set ctl_leaves [sf_leaf_buffers $registers $leaf_sinks $leaf_span [sf_master $leaf_cell] sf_ctl_clock_leaf]
+lappend ctl_leaves {*}[sf_gate_clones $gates $gate_sinks $gate_span [sf_master $gate_cell] sf_ctl_clock_gate]
+set ctl_leaves [sf_level $ctl_leaves 8 $tap_span [sf_master $tap_cell] sf_ctl_clock_tap]
 lassign [sf_box_centre $ctl_leaves] x y
 lassign [sf_driver [sf_master $trunk_cell] sf_ctl_clock_root $x $y A Y] inst net input
 foreach leaf $ctl_leaves {

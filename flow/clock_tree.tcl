@@ -252,11 +252,15 @@ proc sf_level {loads size span master prefix} {
 }
 
 # Taps and trunk levels up to a few regional drivers
+# With the spans, 99 taps make 25 drivers and then 7: the limit is 8 regional
+# drivers, so that the tree keeps run 020's two trunk levels (74 taps, 19 and
+# 5 drivers) rather than gaining a third, which would add a stage to the
+# insertion delay.
 set tap_cell BUFx12f_ASAP7_75t_SL
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set level [sf_level $leaves 8 $tap_span [sf_master $tap_cell] sf_clock_tap]
 set depth 0
-while {[llength $level] > 6} {
+while {[llength $level] > 8} {
     set level [sf_level $level 4 0 [sf_master $trunk_cell] "sf_clock_trunk${depth}"]
     incr depth
 }

@@ -67,9 +67,13 @@ finish: route
 # The ECO runs one pass for each mode in ECO_MODES, since one session reads
 # the constraints of one mode: the flow's first, which repairs slew, setup
 # and hold, then shift and capture, which repair only the hold misses of the
-# test clocking. Each pass starts from the previous pass's result (the first
-# from the routed layout) and writes the variant eco again. A pass whose
-# repair changes no cell keeps its input's result as it is.
+# test clocking, and the flow's again. Each pass starts from the previous
+# pass's result (the first from the routed layout) and writes the variant eco
+# again. A pass whose repair changes no cell keeps its input's result as it
+# is. A repair judges the nets that it changes without parasitics, since their
+# extraction no longer fits them (run 020: setup at -37.9 ps and 408 ps slews
+# on the extracted result of a repair that saw +10.1 ps); the last pass
+# repairs on the extraction of every earlier pass's changes.
 #
 # The repair session writes the patched layout with the changed nets unrouted.
 # A session of its own routes those nets in a window of that layout, with every
@@ -77,8 +81,9 @@ finish: route
 ECO_RESULTS := $(BUILD)/results/asap7/sf_slice/eco
 ECO_LOGS    := $(BUILD)/logs/asap7/sf_slice/eco
 CLOSED      := $(ECO_RESULTS)
-ECO_MODES   ?= flow shift capture
+ECO_MODES   ?= flow shift capture flow
 ECO_MODE    ?= flow
+ECO_PASS    ?= $(ECO_MODE)
 ECO_INPUT   ?= $(RESULTS)
 ECO_WINDOW_MARGIN   ?= 1.2
 ECO_FIRST_PASS_SIZE ?= 28
@@ -100,23 +105,24 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FINAL_FILES := 6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.def 6_final.v
 eco: finish
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
-	input=$(RESULTS); \
+	input=$(RESULTS); index=1; \
 	for mode in $(ECO_MODES); do \
-	    $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_INPUT=$$input || exit 1; \
-	    input=$(ECO_RESULTS); \
+	    $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_PASS=$${index}_$$mode ECO_INPUT=$$input || exit 1; \
+	    input=$(ECO_RESULTS); index=$$((index + 1)); \
 	done
 	grep -h '^sf: eco .* pass:' $(ECO_LOGS)/6_0_eco_*.log
 
-# One pass of the ECO in mode ECO_MODE on the result in ECO_INPUT
+# One pass of the ECO in mode ECO_MODE on the result in ECO_INPUT, its files
+# and logs named by ECO_PASS
 eco-pass:
 	mkdir -p $(ECO_RESULTS)/input
 	for file in $(FINAL_FILES); do cp $(ECO_INPUT)/$$file $(ECO_RESULTS)/input/$$file || exit 1; done
 	ECO_ODB=$(ECO_RESULTS)/input/6_final.odb ECO_SPEF_SLOW=$(ECO_RESULTS)/input/6_final.spef \
 	ECO_SPEF_FAST=$(ECO_RESULTS)/input/6_final.spef ECO_MODE=$(ECO_MODE) \
-	ECO_CHANGES_FILE=$(ECO_RESULTS)/6_0_eco_changes_$(ECO_MODE).txt \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_MODE)
-	grep -q '^sf: eco repair done' $(ECO_LOGS)/6_0_eco_$(ECO_MODE).log
-	read added swapped removed changed routed placed < $(ECO_RESULTS)/6_0_eco_changes_$(ECO_MODE).txt; \
+	ECO_CHANGES_FILE=$(ECO_RESULTS)/6_0_eco_changes_$(ECO_PASS).txt \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_PASS)
+	grep -q '^sf: eco repair done' $(ECO_LOGS)/6_0_eco_$(ECO_PASS).log
+	read added swapped removed changed routed placed < $(ECO_RESULTS)/6_0_eco_changes_$(ECO_PASS).txt; \
 	if [ $$((added + swapped + removed + changed + routed + placed)) -eq 0 ]; then \
 	    echo "eco: the $(ECO_MODE) pass changed no cell, its input's result stands"; \
 	    for file in $(FINAL_FILES); do cp $(ECO_RESULTS)/input/$$file $(ECO_RESULTS)/$$file || exit 1; done; \
@@ -124,15 +130,15 @@ eco-pass:
 	fi; \
 	if [ -s $(ECO_RESULTS)/6_0_eco_nets.txt ]; then \
 	    $(ECO_FILES) python3 flow/eco_window.py && \
-	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_MODE) && \
-	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route_$(ECO_MODE).log && \
+	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_PASS) && \
+	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route_$(ECO_PASS).log && \
 	    $(ECO_FILES) python3 flow/eco_splice.py || exit 1; \
 	else \
 	    echo "eco: no net to route, the patched layout goes to the fill as it is"; \
 	    cp $(ECO_RESULTS)/6_0_eco.def $(ECO_RESULTS)/6_0_eco_spliced.def; \
 	fi; \
-	$(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill_$(ECO_MODE) && \
-	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill_$(ECO_MODE).log && \
+	$(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill_$(ECO_PASS) && \
+	grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill_$(ECO_PASS).log && \
 	cp $(ECO_RESULTS)/input/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	rm -f $(ECO_RESULTS)/6_final.* && \
 	cp $(ECO_RESULTS)/input/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \

@@ -196,7 +196,7 @@ Every sink of ``clk`` passes the same number of drivers:
      - Placement
    * - Root
      - BUFx16f (SLVT)
-     - up to six regional drivers
+     - up to eight regional drivers
      - at the clock pin
    * - Repeaters
      - BUFx16f
@@ -208,14 +208,14 @@ Every sink of ``clk`` passes the same number of drivers:
      - centre of the loads' bounding box
    * - Tap
      - BUFx12f
-     - 8 leaves
+     - 8 leaves spanning at most 80 um
      - centre of the loads' bounding box
    * - Leaf
      - ICGx4 (SLVT) for gated registers, BUFx6f for ungated, BUFx12f for an SRAM
-     - 16 gated registers, 24 ungated, one SRAM clock pin
+     - 16 gated registers spanning at most 45 um, 24 ungated spanning at most 60 um, one SRAM clock pin
      - centroid of the registers, or beside the SRAM's clock pin
 
-Loads are grouped at each level by recursive bisection across the longer side of their bounding box. Each clock gate of the RTL is cloned once for every 16 of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
+Loads are grouped at each level by recursive bisection across the longer side of their bounding box. A group whose loads span more than its level's limit (width plus height) is cut in two again until it fits. The spans keep the registers' clock slew under the 60 ps at TT that sign-off allows: on run 020's routed layout, whose groups were cut by count alone, a gate whose 16 registers spanned 46 x 46 um gave them 177 ps, and 91 register clock pins were over (``scripts/clock_spans.tcl`` lists each driver's span against the slew at its loads). Each clock gate of the RTL is cloned once for every group of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
 
 The budget at SS follows from about 30 ps for each driver with its load and about 15 ps for each 100 um of wire on M5 to M7 (14.6 ohm and 0.165 fF per um). The farthest regions lie about 330 um of wire from the pin.
 
@@ -239,7 +239,7 @@ The budget at SS follows from about 30 ps for each driver with its load and abou
    * - Left for the routed wires and extraction
      - 50
 
-``ctl_clk`` is built the same way below the mux: one BUFx16f at the centre of the control registers feeds their leaf buffer and the clones of their clock gates. The divider's inverted output also feeds the control logic as data, so those loads get an inverter of their own and the clock inverter drives only the mux.
+``ctl_clk`` is built the same way below the mux: one BUFx16f at the centre of the control registers feeds taps of eight loads each, which feed the leaf buffers and the clones of the clock gates. In run 020 that driver fed its 19 leaves over 38 x 110 um itself, with a 139 ps slew at their inputs at TT. The divider's inverted output also feeds the control logic as data, so those loads get an inverter of their own and the clock inverter drives only the mux.
 
 The SRAMs are clocked from taps, at about the registers' arrival. Their address, data and enable inputs come from S1 registers, and their read data goes to S2 registers, so an earlier SRAM clock would take time from the S1 paths and give it to S2.
 

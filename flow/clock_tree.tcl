@@ -419,7 +419,7 @@ foreach leaf $ctl_leaves {
     [lindex $leaf 2] connect $net
 }
 $input connect $ctl_net
-puts "sf: clock tree: ctl_clk root feeds [llength $ctl_leaves] leaves"
+puts "sf: clock tree: ctl_clk root feeds [llength $ctl_leaves] taps"
 
 # Keep the tree builder off the built nets
 # The flow's tree stage calls the builder unconditionally, and with no net

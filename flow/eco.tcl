@@ -131,6 +131,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # so the cells to hold are those of the routed database with their
 # footprint, Vt swaps among them.
 set held {}
+set placed [dict create]
 set free 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -140,15 +141,137 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     } else {
+        dict set placed $name 1
         incr free
     }
 }
+# The new cells keep the flow's padding of one site to their neighbours, for
+# their pins' access.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 puts "sf: eco holds [llength $held] cells and places $free new, resized or moved cells"
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+# The check judges legality without the padding, which held cells of an
+# earlier pass need not keep.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+
+# Release the held nets whose wiring lies over a placed cell
+# A new or resized cell's pins are reached on M2 through V1, and a held net's
+# M1 or M2 wire, or its V1 or V2 via, over the cell leaves them no way in: in
+# run 020 the route session could not clear six such shorts on M2. Each such
+# net loses its wires like a changed net, and its guides are drawn from its
+# wires (the incremental global route leaves nets alone whose pins stay).
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach name [dict keys $placed] {
+    set box [[$block findInst $name] getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+            dict lappend bins "$i $j" [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+
+proc covers_placed {x1 y1 x2 y2} {
+    for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+        for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+            if {![dict exists $::bins "$i $j"]} continue
+            foreach box [dict get $::bins "$i $j"] {
+                lassign $box bx1 by1 bx2 by2
+                if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set released {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $path_iterator begin $wire
+    while {!$hit && [$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level > 2} continue
+            if {[covers_placed [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        lappend released $net
+    }
+}
+# Guides from the wires, one gcell of the global route around each shape,
+# as the global route writes them: a via's lower metal M1 as a pin guide
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+if {$gcell <= 0} {
+    error "sf: eco finds no global route grid"
+}
+proc gcell_box {x1 y1 x2 y2} {
+    set g $::gcell
+    return [odb::new_Rect [expr {$x1 / $g * $g}] [expr {$y1 / $g * $g}] \
+        [expr {($x2 / $g + 1) * $g}] [expr {($y2 / $g + 1) * $g}]]
+}
+proc add_guide {net layer box} {
+    if {[$layer getRoutingLevel] == 1} {
+        set guide [odb::dbGuide_create $net $layer [[$layer getUpperLayer] getUpperLayer] $box 0]
+        $guide setIsConnectedToTerm 1
+    } else {
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
+}
+foreach net $released {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set box [gcell_box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                add_guide $net [$via getBottomLayer] $box
+                add_guide $net [$via getTopLayer] $box
+            } else {
+                add_guide $net [$shape getTechLayer] $box
+            }
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+}
+puts "sf: eco releases [llength $released] held nets whose M1 or M2 wiring lies over a placed cell"
 
 # Remove the wires of nets whose pins changed, and route them again
 set rerouted {}
@@ -170,7 +293,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 
 # Slack after the repair
 # The rerouted nets have no wires yet, so these figures are a guide only;
-# sign-off extracts the new layout.
+# sign-off extracts the new layout, and a later pass in the flow's mode
+# repairs on that extraction.
 report_mode $eco_mode "after repair, rerouted nets without parasitics"
 
 # Write the nets to route with their guides
@@ -185,6 +309,9 @@ foreach net [$block getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     incr count
     puts $names [$net getName]
+    if {[llength [$net getGuides]] == 0} {
+        error "sf: eco net [$net getName] has no wires and no guides"
+    }
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         set via_layer [$guide getViaLayer]

@@ -230,6 +230,7 @@ foreach net [$block getNets] {
 }
 # Guides from the wires, one gcell of the global route around each shape,
 # as the global route writes them: a via's lower metal M1 as a pin guide
+set tech [[ord::get_db] getTech]
 set grid_x [[$block getGCellGrid] getGridX]
 set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 if {$gcell <= 0} {
@@ -310,7 +311,17 @@ foreach net [$block getNets] {
     incr count
     puts $names [$net getName]
     if {[llength [$net getGuides]] == 0} {
-        error "sf: eco net [$net getName] has no wires and no guides"
+        # The incremental global route can leave a changed net of a pass
+        # after the first without guides (run 021's fourth pass), since the
+        # layout read back from DEF holds none: the box of its pins, one gcell
+        # wider, stands in on M1 to M4.
+        set box [$net getTermBBox]
+        set box [gcell_box [expr {max(0, [$box xMin] - $gcell)}] [expr {max(0, [$box yMin] - $gcell)}] \
+            [expr {[$box xMax] + $gcell}] [expr {[$box yMax] + $gcell}]]
+        foreach level {1 2 3 4} {
+            add_guide $net [$tech findRoutingLayer $level] $box
+        }
+        puts "sf: eco draws guides for [$net getName] from its pins' box"
     }
     foreach guide [$net getGuides] {
         set box [$guide getBox]

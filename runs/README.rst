@@ -292,3 +292,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 80,001 (closed layout, fill and taps excluded)
      - 11,315
      - 020-closing-run.rst
+   * - 021
+     - bee094d, 498d500, 791e483
+     - revision A from the clock tree stage (span limits) to GDS, the ECO in four passes with held nets released over placed cells, revision A's sign-off; revision B's ECO and own checks, its sign-off stopped
+     - -11.9 (sign-off, after the ECO; -35.5 before it, flow mode)
+     - -11.9 (sign-off; -457.1 before the ECO, flow mode)
+     - +10.0 (ECO, flow mode; sign-off: pass)
+     - 0
+     - 0 router violations before the ECO; after it 1 short in LVS, 205 router rule violations and 27 DRC markers between ECO-routed and held nets; SIGNOFF OPEN
+     - 79,721 (closed layout, fill and taps excluded)
+     - 11,340
+     - 021-closing-run.rst

@@ -2,19 +2,19 @@ name,figure,value
 sf_slice,bench_bi_interval_cycles,6.574
 sf_slice,bench_lookup_interval_cycles,2
 sf_slice,bench_rsp_latency_cycles,5
-sf_slice,cell_area_um2,11314.5
+sf_slice,cell_area_um2,11340.4
 sf_slice,core_area_um2,74271.4
 sf_slice,die_area_um2,76726.3
 sf_slice,excepted_endpoints,82
 sf_slice,exceptions,8
-sf_slice,hold_slack_ns,0.01003
+sf_slice,hold_slack_ns,0.010013
 sf_slice,multicycles,3
 sf_slice,period_ns,1.111
-sf_slice,power_mw,177.609
-sf_slice,setup_slack_ns,-0.037905
+sf_slice,power_mw,178.199
+sf_slice,setup_slack_ns,-0.011949
 sf_slice,synth_cells,71008
-sf_slice,timed_endpoints,73962
-sf_slice,wire_length_um,1.22761e+06
+sf_slice,timed_endpoints,74391
+sf_slice,wire_length_um,1.22407e+06
 sf_slice_eco,bench_bi_interval_cycles,6.574
 sf_slice_eco,bench_lookup_interval_cycles,2
 sf_slice_eco,bench_rsp_latency_cycles,5

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 
 
-.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
+.PHONY: eco-clean eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
 	check-floorplan-final eco-pass eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
@@ -67,21 +67,25 @@ finish: route
 # The ECO runs one pass for each mode in ECO_MODES, since one session reads
 # the constraints of one mode: the flow's first, which repairs slew, setup
 # and hold, then shift and capture, which repair only the hold misses of the
-# test clocking, and the flow's again. Each pass starts from the previous
-# pass's result (the first from the routed layout) and writes the variant eco
-# again. A pass whose repair changes no cell keeps its input's result as it
-# is. A repair judges the nets that it changes without parasitics, since their
-# extraction no longer fits them (run 020: setup at -37.9 ps and 408 ps slews
-# on the extracted result of a repair that saw +10.1 ps); the last pass
-# repairs on the extraction of every earlier pass's changes.
+# test clocking, and the flow's twice again. Each pass starts from the
+# previous pass's result (the first from the routed layout) and writes the
+# variant eco again. A pass whose repair changes no cell keeps its input's
+# result as it is. A repair judges the nets that it changes without
+# parasitics, since their extraction no longer fits them (run 020: setup at
+# -37.9 ps and 408 ps slews on the extracted result of a repair that saw
+# +10.1 ps; run 021: -11.9 ps and 7 slews after a fourth pass that saw
+# +10.0 ps), so the later flow passes repair on the extraction of the earlier
+# passes' changes, and a pass whose input meets its mode's limits repairs
+# nothing.
 #
 # The repair session writes the patched layout with the changed nets unrouted.
 # A session of its own routes those nets in a window of that layout, with every
-# other net held, and their wiring is spliced back before the fill.
+# other net held, and their wiring is spliced back; check rounds then route
+# again the nets of the router checker's markers before the fill.
 ECO_RESULTS := $(BUILD)/results/asap7/sf_slice/eco
 ECO_LOGS    := $(BUILD)/logs/asap7/sf_slice/eco
 CLOSED      := $(ECO_RESULTS)
-ECO_MODES   ?= flow shift capture flow
+ECO_MODES   ?= flow shift capture flow flow
 ECO_MODE    ?= flow
 ECO_PASS    ?= $(ECO_MODE)
 ECO_INPUT   ?= $(RESULTS)
@@ -98,19 +102,67 @@ ECO_FILES = ECO_NETS_FILE=$(ECO_RESULTS)/6_0_eco_nets.txt \
 	ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) \
 	ECO_FIRST_PASS_SIZE=$(ECO_FIRST_PASS_SIZE) \
 	ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES)
+ECO_REPORTS := $(BUILD)/reports/asap7/sf_slice/eco
+
+# Check rounds after a route (flow/eco_recheck.tcl): the router's checker
+# reads the spliced layout, and the nets of its markers on the routed nets are
+# routed again, at most ECO_CHECK_ROUNDS times; the last check's count stands
+# in the log, and the shell's round is that of the last check. Arguments:
+# results, logs, reports, file settings, flow call, tag.
+ECO_CHECK_ROUNDS ?= 3
+define eco_check_rounds
+cp $(1)/6_0_eco_nets.txt $(1)/6_0_eco_pass_nets.txt; \
+round=1; \
+while :; do \
+    $(4) ECO_PASS_NETS_FILE=$(1)/6_0_eco_pass_nets.txt ECO_RELEASE_COUNT=$(1)/6_0_eco_released.txt \
+    ECO_CHECK_REPORT=$(3)/eco_check_$(6)_$$round \
+        $(5) run RUN_SCRIPT=$(CURDIR)/flow/eco_recheck.tcl RUN_LOG_NAME_STEM=6_0_eco_check_$(6)_$$round && \
+    grep -q '^sf: eco check done' $(2)/6_0_eco_check_$(6)_$$round.log || exit 1; \
+    released=$$(cat $(1)/6_0_eco_released.txt); \
+    if [ $$released -eq 0 ]; then echo "eco: check round $$round finds no violation on the routed nets"; break; fi; \
+    if [ $$round -gt $(ECO_CHECK_ROUNDS) ]; then \
+        echo "eco: $$released nets still in violation after $(ECO_CHECK_ROUNDS) check rounds"; break; \
+    fi; \
+    cat $(1)/6_0_eco_nets.txt >> $(1)/6_0_eco_pass_nets.txt; \
+    $(4) python3 flow/eco_window.py && \
+    $(4) $(5) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$(6)_$$round && \
+    grep -q '^sf: eco route done' $(2)/6_0_eco_route_$(6)_$$round.log && \
+    $(4) python3 flow/eco_splice.py || exit 1; \
+    round=$$((round + 1)); \
+done
+endef
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 FINAL_FILES := 6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.def 6_final.v
 eco: finish
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) && : > $(ECO_RESULTS)/6_0_eco_all_nets.txt
 	input=$(RESULTS); index=1; \
 	for mode in $(ECO_MODES); do \
 	    $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_PASS=$${index}_$$mode ECO_INPUT=$$input || exit 1; \
 	    input=$(ECO_RESULTS); index=$$((index + 1)); \
 	done
+	$(MAKE) --no-print-directory eco-clean
 	grep -h '^sf: eco .* pass:' $(ECO_LOGS)/6_0_eco_*.log
+	grep -h '^sf: eco check:' $(ECO_LOGS)/6_0_eco_check_*.log
+
+# Check rounds on the last pass's result over the nets that any pass routed;
+# when a round routed nets again, the result is filled and written anew.
+eco-clean:
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_0_eco_spliced.def
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_0_eco.def
+	sort -u $(ECO_RESULTS)/6_0_eco_all_nets.txt > $(ECO_RESULTS)/6_0_eco_nets.txt
+	$(call eco_check_rounds,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_REPORTS),$(ECO_FILES),$(ORFS_ECO),clean); \
+	if [ $$round -gt 1 ]; then \
+	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill_clean && \
+	    grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill_clean.log && \
+	    cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	    rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef \
+	        $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds && \
+	    $(ORFS_ECO) do-6_report do-gds || exit 1; \
+	fi
 
 # One pass of the ECO in mode ECO_MODE on the result in ECO_INPUT, its files
 # and logs named by ECO_PASS
@@ -133,6 +185,7 @@ eco-pass:
 	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_PASS) && \
 	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route_$(ECO_PASS).log && \
 	    $(ECO_FILES) python3 flow/eco_splice.py || exit 1; \
+	    cat $(ECO_RESULTS)/6_0_eco_nets.txt >> $(ECO_RESULTS)/6_0_eco_all_nets.txt; \
 	else \
 	    echo "eco: no net to route, the patched layout goes to the fill as it is"; \
 	    cp $(ECO_RESULTS)/6_0_eco.def $(ECO_RESULTS)/6_0_eco_spliced.def; \
@@ -165,6 +218,7 @@ ECO_B_SPEF_SLOW ?= $(dir $(ECO_B_BASE))6_final.spef
 ECO_B_SPEF_FAST ?= $(ECO_B_SPEF_SLOW)
 ECO_B_RESULTS   := $(BUILD)/results/asap7/sf_slice/eco_b
 ECO_B_LOGS      := $(BUILD)/logs/asap7/sf_slice/eco_b
+ECO_B_REPORTS   := $(BUILD)/reports/asap7/sf_slice/eco_b
 ECO_B_FILES = ECO_NETS_FILE=$(ECO_B_RESULTS)/6_0_eco_nets.txt \
 	ECO_GUIDE_FILE=$(ECO_B_RESULTS)/6_0_eco_guides.txt \
 	ECO_MASTER_FILE=$(ECO_B_RESULTS)/6_0_eco_masters.txt \
@@ -186,6 +240,7 @@ eco-b: $(ECO_B_BASE)
 	$(ECO_B_FILES) $(ORFS_ECO_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	grep -q '^sf: eco route done' $(ECO_B_LOGS)/6_0_eco_route.log
 	$(ECO_B_FILES) python3 flow/eco_splice.py
+	$(call eco_check_rounds,$(ECO_B_RESULTS),$(ECO_B_LOGS),$(ECO_B_REPORTS),$(ECO_B_FILES),$(ORFS_ECO_B),b)
 	$(ECO_B_FILES) $(ORFS_ECO_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill
 	grep -q '^sf: eco done' $(ECO_B_LOGS)/6_0_eco_fill.log
 	cp $(dir $(ECO_B_BASE))6_final.sdc $(ECO_B_RESULTS)/6_1_fill.sdc

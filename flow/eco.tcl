@@ -17,6 +17,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_nets.tcl]
 
 set eco_mode flow
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
@@ -118,13 +119,27 @@ global_route -start_incremental
 # moves none of them
 set moved {}
 
-# Slew first: on the routed wires, weak hold buffers before the SRAMs' data
-# pins missed the 320 ps limit and slowed those paths.
+# A pass whose input meets the limits of its mode changes nothing, so that a
+# repeated pass in the flow's mode ends the chain once the extraction of the
+# earlier passes' changes shows no miss, instead of chasing its margins.
+set clean [expr {[sta::worst_slack -min] >= 0}]
 if {$eco_mode eq "flow"} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+    set clean [expr {$clean && [sta::worst_slack -max] >= 0
+        && [sta::max_slew_violation_count] == 0
+        && [sta::max_capacitance_violation_count] == 0
+        && [sta::max_fanout_violation_count] == 0}]
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$clean} {
+    puts "sf: eco $eco_mode pass finds its input within the limits and repairs nothing"
+} else {
+    # Slew first: on the routed wires, weak hold buffers before the SRAMs'
+    # data pins missed the 320 ps limit and slowed those paths.
+    if {$eco_mode eq "flow"} {
+        repair_design -slew_margin 10 -cap_margin 10 -verbose
+        repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # Place only new, resized and moved cells
 # Every other placed cell keeps its place: the repair adds cells as PLACED,
@@ -229,48 +244,11 @@ foreach net [$block getNets] {
     }
 }
 # Guides from the wires, one gcell of the global route around each shape,
-# as the global route writes them: a via's lower metal M1 as a pin guide
+# as the global route writes them
 set tech [[ord::get_db] getTech]
-set grid_x [[$block getGCellGrid] getGridX]
-set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-if {$gcell <= 0} {
-    error "sf: eco finds no global route grid"
-}
-proc gcell_box {x1 y1 x2 y2} {
-    set g $::gcell
-    return [odb::new_Rect [expr {$x1 / $g * $g}] [expr {$y1 / $g * $g}] \
-        [expr {($x2 / $g + 1) * $g}] [expr {($y2 / $g + 1) * $g}]]
-}
-proc add_guide {net layer box} {
-    if {[$layer getRoutingLevel] == 1} {
-        set guide [odb::dbGuide_create $net $layer [[$layer getUpperLayer] getUpperLayer] $box 0]
-        $guide setIsConnectedToTerm 1
-    } else {
-        odb::dbGuide_create $net $layer $layer $box 0
-    }
-}
+set gcell [eco_gcell $block]
 foreach net $released {
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    $path_iterator begin [$net getWire]
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            set box [gcell_box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                add_guide $net [$via getBottomLayer] $box
-                add_guide $net [$via getTopLayer] $box
-            } else {
-                add_guide $net [$shape getTechLayer] $box
-            }
-        }
-    }
-    odb::dbWire_destroy [$net getWire]
+    eco_release_net $net
 }
 puts "sf: eco releases [llength $released] held nets whose M1 or M2 wiring lies over a placed cell"
 
@@ -302,38 +280,8 @@ report_mode $eco_mode "after repair, rerouted nets without parasitics"
 # The repair and the incremental global route leave more nets without wires
 # than those whose pins changed (313 more in run 015), so every net without
 # wires is routed again.
-set names [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
-set guides [open $::env(RESULTS_DIR)/6_0_eco_guides.txt w]
-set count 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    incr count
-    puts $names [$net getName]
-    if {[llength [$net getGuides]] == 0} {
-        # The incremental global route can leave a changed net of a pass
-        # after the first without guides (run 021's fourth pass), since the
-        # layout read back from DEF holds none: the box of its pins, one gcell
-        # wider, stands in on M1 to M4.
-        set box [$net getTermBBox]
-        set box [gcell_box [expr {max(0, [$box xMin] - $gcell)}] [expr {max(0, [$box yMin] - $gcell)}] \
-            [expr {[$box xMax] + $gcell}] [expr {[$box yMax] + $gcell}]]
-        foreach level {1 2 3 4} {
-            add_guide $net [$tech findRoutingLayer $level] $box
-        }
-        puts "sf: eco draws guides for [$net getName] from its pins' box"
-    }
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set via_layer [$guide getViaLayer]
-        puts $guides [list [$net getName] [[$guide getLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-            [$guide isCongested] [$guide isConnectedToTerm]]
-    }
-}
-close $names
-close $guides
+set count [eco_write_route_files $block $::env(RESULTS_DIR)/6_0_eco_nets.txt \
+    $::env(RESULTS_DIR)/6_0_eco_guides.txt]
 puts "sf: eco leaves $count nets to the route session"
 
 # Write each master's size for the routing window

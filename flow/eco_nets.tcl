@@ -104,3 +104,4 @@ proc eco_write_route_files {block names_path guides_path} {
     close $guides
     return $count
 }
+

@@ -9,9 +9,10 @@
 # ECO_WINDOW_DEF      window of the patched layout (eco_window.py)
 # ECO_NETS_FILE       changed nets, one a line
 # ECO_GUIDE_FILE      their global-route guides
+# ECO_PATCH_FILE      the held nets' patches in the window (eco_window.py)
 # ECO_ROUTED_DEF      result, whose changed nets eco_splice.py takes
 
-foreach name {ECO_WINDOW_DEF ECO_NETS_FILE ECO_GUIDE_FILE} {
+foreach name {ECO_WINDOW_DEF ECO_NETS_FILE ECO_GUIDE_FILE ECO_PATCH_FILE} {
     if {![file exists $::env($name)]} {
         error "sf: eco route needs $name"
     }
@@ -86,7 +87,33 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "sf: eco route holds $held nets as $shapes special shapes, [dict size $changed] nets to route ([elapsed])"
+# The held nets' patches, which the path iterator leaves out (eco_window.py)
+set file [open $::env(ECO_PATCH_FILE)]
+set patches 0
+foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    lassign [split $line] name layer_name x1 y1 x2 y2
+    set net [$block findNet $name]
+    set layer [$tech findLayer $layer_name]
+    if {$net eq "NULL" || $layer eq "NULL" || ![$net isSpecial] || [dict exists $changed $name]} {
+        error "sf: eco route cannot hold the patch $line"
+    }
+    set swires [$net getSWires]
+    if {[llength $swires] == 0} {
+        set swire [odb::dbSWire_create $net ROUTED]
+    } else {
+        set swire [lindex $swires 0]
+    }
+    if {$x2 - $x1 >= $y2 - $y1} {
+        set direction $odb::dbSBox_HORIZONTAL
+    } else {
+        set direction $odb::dbSBox_VERTICAL
+    }
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
+    incr patches
+}
+close $file
+puts "sf: eco route holds $held nets as $shapes special shapes and $patches patches, [dict size $changed] nets to route ([elapsed])"
 
 # Restore the guides of the changed nets
 set file [open $::env(ECO_GUIDE_FILE)]

@@ -107,11 +107,23 @@ name = None
 entry = []
 
 
+# Patches of the held nets' kept wiring
+# The router adds small rectangles to a wire for its minimum area and its line
+# ends (DEF "RECT"). The route session holds each net as special wiring from
+# its database wire, whose path iterator leaves these out, so they are listed
+# here with their absolute boxes for the session to add (run 021: an M4 patch
+# of 61 nm beyond a held via met a new wire's line end).
+PATCH = re.compile(r"(?:\+ ROUTED|\+ FIXED|NEW)\s+(\S+)[^(]*\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+patches = []
+
+
 def flush_entry(entry, special):
     """Keep an entry's header and those wiring lines that touch the active gcells"""
     global wires_in, wires_out
     result = []
     routed_open = False
+    net = ENTRY.match(entry[0]).group(1)
     for line in entry:
         stripped = line.lstrip()
         is_wire = stripped.startswith(("+ ROUTED", "NEW", "+ FIXED", "+ COVER"))
@@ -125,6 +137,13 @@ def flush_entry(entry, special):
         if box is None or not is_active(box, 100):
             continue
         wires_out += 1
+        if "RECT" in line and not special:
+            match = PATCH.search(line)
+            if not match:
+                sys.exit(f"eco_window: unparsed patch of {net}: {line.strip()}")
+            layer, x, y, dx1, dy1, dx2, dy2 = match.groups()
+            x, y = int(x), int(y)
+            patches.append(f"{net} {layer} {x + int(dx1)} {y + int(dy1)} {x + int(dx2)} {y + int(dy2)}\n")
         if stripped.startswith("NEW") and not routed_open:
             line = line.replace("NEW", "+ ROUTED", 1)
         routed_open = True
@@ -188,5 +207,7 @@ for line in lines:
 
 with open(os.environ["ECO_WINDOW_DEF"], "w") as f:
     f.writelines(out)
+with open(os.environ["ECO_PATCH_FILE"], "w") as f:
+    f.writelines(patches)
 print(f"eco_window: kept {kept_components} components, dropped {len(dropped)}; "
-      f"kept {wires_out} of {wires_in} wiring lines")
+      f"kept {wires_out} of {wires_in} wiring lines, {len(patches)} patches of held nets")

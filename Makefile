@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 
 
-.PHONY: eco-clean eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
+.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
 	check-floorplan-final eco-pass eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
@@ -145,25 +145,8 @@ eco: finish
 	    $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_PASS=$${index}_$$mode ECO_INPUT=$$input || exit 1; \
 	    input=$(ECO_RESULTS); index=$$((index + 1)); \
 	done
-	$(MAKE) --no-print-directory eco-clean
 	grep -h '^sf: eco .* pass:' $(ECO_LOGS)/6_0_eco_*.log
-	grep -h '^sf: eco check:' $(ECO_LOGS)/6_0_eco_check_*.log
-
-# Check rounds on the last pass's result over the nets that any pass routed;
-# when a round routed nets again, the result is filled and written anew.
-eco-clean:
-	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_0_eco_spliced.def
-	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_0_eco.def
-	sort -u $(ECO_RESULTS)/6_0_eco_all_nets.txt > $(ECO_RESULTS)/6_0_eco_nets.txt
-	$(call eco_check_rounds,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_REPORTS),$(ECO_FILES),$(ORFS_ECO),clean); \
-	if [ $$round -gt 1 ]; then \
-	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill_clean && \
-	    grep -q '^sf: eco done' $(ECO_LOGS)/6_0_eco_fill_clean.log && \
-	    cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	    rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef \
-	        $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds && \
-	    $(ORFS_ECO) do-6_report do-gds || exit 1; \
-	fi
+	grep -h '^sf: eco check:' $(ECO_LOGS)/6_0_eco_check_*.log || echo "eco: no pass routed a net, so no check round ran"
 
 # One pass of the ECO in mode ECO_MODE on the result in ECO_INPUT, its files
 # and logs named by ECO_PASS
@@ -186,7 +169,8 @@ eco-pass:
 	    $(ECO_FILES) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$(ECO_PASS) && \
 	    grep -q '^sf: eco route done' $(ECO_LOGS)/6_0_eco_route_$(ECO_PASS).log && \
 	    $(ECO_FILES) python3 flow/eco_splice.py || exit 1; \
-	    cat $(ECO_RESULTS)/6_0_eco_nets.txt >> $(ECO_RESULTS)/6_0_eco_all_nets.txt; \
+	    $(call eco_check_rounds,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_REPORTS),$(ECO_FILES),$(ORFS_ECO),$(ECO_PASS)); \
+	    cat $(ECO_RESULTS)/6_0_eco_pass_nets.txt >> $(ECO_RESULTS)/6_0_eco_all_nets.txt; \
 	else \
 	    echo "eco: no net to route, the patched layout goes to the fill as it is"; \
 	    cp $(ECO_RESULTS)/6_0_eco.def $(ECO_RESULTS)/6_0_eco_spliced.def; \

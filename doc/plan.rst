@@ -308,5 +308,5 @@ The ECO (``make eco-b``, flow variant ``eco_b``) runs in these steps:
 #. The repair is limited to the cells between the moved ports and their registers and to the nets that touch them. Every other cell and net, the clock network, every register and every macro is marked dont_touch. Slew, setup and hold are repaired there against placement estimates of the wires, because the extracted wires of the moved nets lead to the old pins.
 #. The cells of the base that kept their footprint are locked, and detailed placement legalizes only the new and resized cells.
 #. The nets whose pins or cells changed lose their wires, are routed globally in incremental mode, and are then routed in detail in a window of the patched layout around them, with every other net held as fixed wiring, the router's patches of the held wires included. Their wires are spliced back into the layout.
-#. The router's checker reads the spliced layout, where every net is routed wiring again, in windows around the routed nets. The route session checks fewer of the technology's rules against held wiring than between routed nets, so every signal net of a marker on a routed net, clock nets aside, is released and routed again in the same way, for at most three rounds.
+#. The router's checker reads the spliced layout, where every net is routed wiring again, in windows around the routed nets. The route session checks fewer of the technology's rules against held wiring than between routed nets, so every signal net of a marker that names a routed net and a second net or cell, clock nets aside, is released and routed again in the same way, for at most three rounds. A marker of one net alone is left out: the route session checks a net's own shapes, and the checker gives such markers on layouts that the router left clean.
 #. Fill, the final report and the GDS follow as in the flow.

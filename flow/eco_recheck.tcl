@@ -117,9 +117,13 @@ for {set j 0} {$j < $rows} {incr j} {
 puts "sf: eco check: [dict size $routed] routed nets ($gone of them since removed), [dict size $marked] of [expr {$columns * $rows}] tiles in [llength $windows] windows ([elapsed])"
 
 # Check each window and collect the markers' nets
-# A marker counts when one of its nets was routed in this pass. A marker of one
-# net alone (on a single routed net, its own spacing or width) releases that
-# net too.
+# A marker counts when it names two sources, nets or instances, and one of
+# them is a net routed in this pass. A marker of one net alone is left out:
+# the route session checks a routed net's own shapes by every rule, and the
+# checker gives such markers on layouts that the router left clean (run 023's
+# layout before the ECO, which detailed routing ended with 0 violations: 381
+# of its 457 markers named one net; the checker also gives false markers at
+# its tiles' edges). A violation against held wiring names both nets.
 set release [dict create]
 set markers 0
 set counted 0
@@ -136,11 +140,13 @@ foreach box $windows {
             incr markers
         } elseif {[string match "*srcs:*" $line]} {
             set nets {}
-            foreach source [lrange [split [string trim $line]] 1 end] {
+            set sources [lsort -unique [lrange [split [string trim $line]] 1 end]]
+            foreach source $sources {
                 if {[string match "net:*" $source]} {
                     lappend nets [string range $source 4 end]
                 }
             }
+            if {[llength $sources] < 2} continue
             set involved 0
             foreach name $nets {
                 if {[dict exists $routed $name]} {
@@ -162,7 +168,7 @@ foreach box $windows {
     }
     close $file
 }
-puts "sf: eco check: $markers markers in [llength $windows] windows, $counted on routed nets, [dict size $release] nets to release ([elapsed])"
+puts "sf: eco check: $markers markers in [llength $windows] windows, $counted of two sources on routed nets, [dict size $release] nets to release ([elapsed])"
 
 # Release the markers' nets and write the next round's files
 # Their guides reach one gcell beyond the gcells of their old wires, so that

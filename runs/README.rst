@@ -303,3 +303,25 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 79,721 (closed layout, fill and taps excluded)
      - 11,340
      - 021-closing-run.rst
+   * - 022
+     - 380961b
+     - revision A's ECO on run 021's routed layout with the held patches in the route session; lost with the machine in its fourth pass
+     - -35.5 (before the ECO, flow mode)
+     - -457.1 (before the ECO, flow mode)
+     - +2.6 (before the ECO, flow mode)
+     - 0 (run 021's layout)
+     - not reached
+     - 
+     - 
+     - 022-eco-rounds.rst
+   * - 023
+     - 694055f, 49fea8d
+     - both revisions from an empty build folder to their verdicts with one ``make signoff``, 3 h 15 min to revision A's; the ECO's check rounds after its last pass; SIGNOFF FAIL on slew alone, on a net that the rounds routed again
+     - +9.4 (sign-off)
+     - 0 (sign-off)
+     - +9.4 (sign-off)
+     - 0
+     - 0 router violations, DRC, LVS and routing checks pass; 16 pins over the slew limit
+     - 79,722 (closed layout, fill and taps excluded)
+     - 11,340
+     - 023-closing-run.rst

@@ -10,7 +10,7 @@ The block takes one clock, ``clk``, at 900 MHz on the south edge. The control cl
 
 The block's clock tree is built to an insertion delay of at most 350 ps on ``clk`` and 420 ps on ``ctl_clk``, so that it balances with the LLC slice and the mesh stop. Port budgets count from the mean clock arrival at the block's registers.
 
-The ``clk`` pin lies on the south edge in the channel between the first pair of bank 0's tag SRAMs, about 137 um from the west edge, and the block's root buffer sits right behind it. On run 021's closed layout of revision A with its final extraction, ``make clock-report-final`` read:
+The ``clk`` pin lies on the south edge in the channel between the first pair of bank 0's tag SRAMs, about 137 um from the west edge, and the block's root buffer sits right behind it. On run 024's closed layout of revision A with its final extraction, ``make clock-report-final`` read:
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,13 @@ The ``clk`` pin lies on the south edge in the channel between the first pair of 
      - Cap
    * - ``clk``
      - SS
-     - 239.7 ps
-     - 287.0 ps
+     - 240.0 ps
+     - 287.9 ps
      - 350 ps
    * - ``clk``
      - FF
-     - 174.6 ps
-     - 213.2 ps
+     - 174.8 ps
+     - 214.0 ps
      - 350 ps
    * - ``ctl_clk``
      - SS
@@ -41,7 +41,7 @@ The ``clk`` pin lies on the south edge in the channel between the first pair of 
      - 172.6 ps
      - 420 ps
 
-The port registers lie within 48.2 ps of the mean at SS on ``clk`` and 14.0 ps on ``ctl_clk``, against windows of 55.6 and 111.1 ps; the farthest port register of ``clk`` is the first stage of the control reset synchroniser. Run 020's tree, whose clock gate clusters were cut by count alone, read 348.9 ps at SS on ``clk``. Balance the block as a sink with the mean arrival as its insertion delay. Revision B keeps this tree unchanged.
+The port registers lie within 48.6 ps of the mean at SS on ``clk`` and 14.0 ps on ``ctl_clk``, against windows of 55.6 and 111.1 ps; the farthest port register of ``clk`` is the first stage of the control reset synchroniser. Run 020's tree, whose clock gate clusters were cut by count alone, read 348.9 ps at SS on ``clk``. Balance the block as a sink with the mean arrival as its insertion delay. Revision B keeps this tree unchanged.
 
 Resets
 ------

@@ -325,3 +325,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 79,722 (closed layout, fill and taps excluded)
      - 11,340
      - 023-closing-run.rst
+   * - 024
+     - ea6a698
+     - the ECO with check rounds in each pass and both revisions' sign-off, on run 023's layout before the ECO; SIGNOFF PASS for both revisions
+     - +11.7 (sign-off)
+     - 0 (sign-off)
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS, routing and electrical checks pass
+     - 79,725 (closed layout, fill and taps excluded)
+     - 11,341
+     - 024-closing-run.rst

@@ -2,52 +2,52 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Routed layout of revision A](runs/021-routed.png)
+![Routed layout of revision A](runs/024-routed.png)
 
-The picture is the flow's final routing image of run 021's closed layout of revision A, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
+The picture is the flow's final routing image of run 024's closed layout of revision A, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
 
 ## Status
 
-**Neither revision is signed off.** Run 021 (record `runs/021-closing-run.rst`) rebuilt revision A from the clock tree stage on, with the tree's new span limits, closed it by the timing ECO in four passes, built revision B from it, and ran the sign-off command on revision A and the own checks of both. Synthesis, floorplan and placement were taken from run 020's build folder, since their inputs have not changed since. The tree stage to GDS took 2 h 19 min at 12 threads, the ECO's four passes about 2 hours (one pass failed and ran again after a fix). The sign-off command on revision A gave SIGNOFF OPEN: 23 checks passed, and routing, DRC, LVS, slack and electrical are open, each failing only on items of `signoff/pending`. Against run 020:
+**Revision A: SIGNOFF PASS** (run 024, record `runs/024-closing-run.rst`; 28 checks passed, the rest not applicable). **Revision B: SIGNOFF PASS** (run 024; 29 checks passed). Release 1.0 is not marked yet: it waits for one `make signoff` from an empty build folder on the committed scripts and for `signoff run --release` on both configurations.
 
-- **Clock slew:** passes; the sign-off's clock check passed all 18 items (run 020: 91 of 10,318 register clock pins over 60 ps at TT). The tree stage now cuts each clock gate's, leaf buffer's and tap's group of loads until they span at most 45, 60 and 80 um; on the routed layout every register clock driver gives at most 48.6 ps at TT (run 020: 176.8 ps). The insertion delay of `clk` fell to 287.0 ps at SS (run 020: 348.9 ps against 350 ps).
-- **Setup:** -11.9 ps at SS in `func` at 1 of 24,596 endpoints (run 020: -37.9 ps at 63). The ECO's new last pass repaired the first pass's changes on their extraction (-82.6 ps before it), but judged its own changes without parasitics.
-- **Slew:** 7 pins over 320 ps at SS (run 020: 15), the worst 425 ps at a buffer that the last pass added, for the same reason.
-- **LVS:** 1 short (run 020: 7). The ECO now releases and routes again each held net whose M1 or M2 wiring lies over a cell that it placed.
-- **Routing and DRC:** 205 router rule violations (run 020: 129), each between a net that the ECO routed or released and one that it held as special wiring, against which its route session checks fewer rules, so that the session itself ended with none. The DRC deck finds 27 markers of M4.S.2, M2.S.6 and M4.S.1 at the same kind of places (run 020: 22).
+Run 023 (`runs/023-closing-run.rst`) rebuilt both revisions from an empty build folder on a new machine with one `make signoff` at 12 threads, 3 h 15 min to revision A's verdict (flow to GDS 1 h 21 min, ECO 76 min, sign-off 37 min). Routing, DRC, LVS and setup passed for the first time, and both revisions failed only on 16 pins over the slew limit, all on one held net that the ECO's check rounds after its last pass had routed again with no timing pass after them. Commit ea6a698 runs the check rounds inside each ECO pass, before its extraction, so that the next pass judges the nets they route, and leaves out the router checker's markers of one net alone. Run 024 ran `make -o finish signoff` on that commit from run 023's layout before the ECO (the same inputs, copied, not rebuilt), and revision A signed off. Against run 021:
 
-Hold passes in every mode at every corner, as do the port registers (within 48.2 ps of the mean arrival at SS against 55.6 ps), static IR drop, equivalence, structure, crossings, placement, macros and the corners; every own check of revision A passed. Revision B was built from the closed layout by its own ECO: the 91 pins moved to the north edge, no cell changed (0% against 3%), and its 91 nets were routed in a window in 7.9 minutes with no violation; its own checks passed. Its sign-off run was stopped after 7 minutes to leave the machine to revision A's within the session, so revision B has no verdict from run 021; run 020's (SIGNOFF FAIL on revision A's classes) is the latest.
+- **Setup:** +11.7 ps at SS in `func` (run 021: -11.9 ps); hold +9.9 ps at FF; every mode and corner passes.
+- **Slew, capacitance, fanout:** none over (run 021: 7 pins).
+- **Routing, DRC, LVS:** 0 router violations, no open or short, no DRC marker beyond a stock block's (run 021: 205 router rule violations, 27 DRC markers, 1 short). The route session now holds the router's patches of the held wires, and the check rounds route again the nets of the checker's markers.
 
-The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command with `--record`: revision A's rows come from run 021, revision B's from run 020. A later run is compared against them within 2%.
+The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command with `--record` in run 024. `signoff/pending` is empty.
 
-Every miss is listed in `signoff/pending`, which also holds the misses of the project's own scripts under keys without a colon.
-
-| Target | Specification | Revision A, run 021 | Revision B, run 020 (own checks: run 021) |
+| Target | Specification | Revision A, run 024 | Revision B, run 024 |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | -11.9 ps in `func` at SS, 1 of 24,596 endpoints: missed (sign-off, closed layout) | -37.9 ps in `func` at SS, 63 endpoints, revision A's own paths: missed; the moved pins' paths pass (sign-off) |
-| Hold | at SS, TT and FF in every mode | pass (sign-off) | pass, with the revision B port budgets (sign-off) |
-| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 287.0 ps on clk, 292.2 ps on ctl_clk at SS (`make clock-report-final`) | run 021: 287.3 ps on clk, 292.2 ps on ctl_clk at SS, revision A's tree (`make clock-report-b`) |
-| Port registers | within 55.6 ps of the mean arrival on clk | 48.2 ps at SS (`make clock-report-final`); passed by the sign-off command | run 021: 48.3 ps at SS (`make clock-report-b`) |
-| Clock slew | at most 60 ps at TT at registers' clock pins | pass (sign-off); at most 48.6 ps at TT on the routed layout before the ECO (`scripts/clock_spans.tcl`) | run 020's tree: 176.7 ps, 89 pins over: missed (sign-off); run 021's tree is revision A's |
-| Slew, capacitance, fanout | 320 ps | 7 pins over at SS and 2 at FF, worst 425 ps at a buffer that the ECO's last pass added: missed (sign-off) | as revision A: missed (sign-off) |
-| Static IR drop | at most 3% per rail | 0.85% on VDD and 1.27% on VSS at 178 mW (sign-off) | 0.95% on VDD and 1.17% on VSS (sign-off) |
-| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | LVS: 1 short; routing rules: 205 violations between ECO-routed or released nets and held nets; DRC: 22 markers of M4.S.2, 3 of M2.S.6 and 2 of M4.S.1: missed (sign-off). Antennas: not applicable, the kit has no antenna rules | run 020: LVS and routing rules: revision A's 7 shorts and the same router rule violations, none added by its own route; DRC: the same 21 and 1 markers as revision A: missed (sign-off) |
-| Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the frozen RTL, and the frozen table against revision A's closed layout: 6 of 6 (sign-off) |
-| Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | pass, 22 of 22 items (sign-off) |
-| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | run 021: all 91 `bi_*` and `ack_*` pins on the north edge on M5 in the planned order (`make check-floorplan-b`); 0 of 79,721 cells added, resized or moved (`make eco-share`); 91 nets rerouted in a window in 7.9 minutes with no violation |
-| SLVT share | at most 25% of cells | 8.3% of 79,721 cells (`make check-vt`) | run 021: passed (`make check-vt-b`) |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +11.7 ps in `func` at SS: pass (sign-off) | +11.7 ps in `func` at SS, with the revision B port budgets: pass (sign-off) |
+| Hold | at SS, TT and FF in every mode | +9.9 ps at FF: pass (sign-off) | +10.0 ps at FF: pass (sign-off) |
+| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 287.9 ps on clk, 292.2 ps on ctl_clk at SS (`make clock-report-final`) | 288.0 ps on clk at SS, revision A's tree (`make clock-report-b`) |
+| Port registers | within 55.6 ps of the mean arrival on clk | 48.6 ps at SS (`make clock-report-final`); passed by the sign-off command | 48.7 ps at SS (`make clock-report-b`) |
+| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 48.3 ps (sign-off) | pass, 48.5 ps (sign-off) |
+| Slew, capacitance, fanout | 320 ps | none over (sign-off) | none over (sign-off) |
+| Static IR drop | at most 3% per rail | 1.27% at 178.2 mW (sign-off) | 1.27% at 178.2 mW (sign-off) |
+| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | pass: 0 router violations, no short or open, no DRC marker beyond the stock ones (sign-off); antennas not applicable, the kit has no antenna rules | pass, as revision A (sign-off) |
+| Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the frozen RTL, and the frozen table against revision A's closed layout (sign-off) |
+| Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | pass (sign-off) |
+| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge on M5 in the planned order (`make check-floorplan-b`); 0 of 79,725 cells added, resized or moved (`make eco-share`); 91 nets rerouted in a window in 5.2 minutes, no violation, no marker in the check round |
+| SLVT share | at most 25% of cells | 8.3% of 79,725 cells (`make check-vt`) | passed (`make check-vt-b`) |
 | Floorplan, pin sides, scan chains | as planned | pass (`make check-floorplan-final`) | pass, revision B's pin sides (`make check-floorplan-b`) |
-| Scan shift | every chain shifts | pass, 2,486 bits over 8 chains (`make scan-shift`) | run 021: pass (`make scan-shift-b`) |
-| Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench, run 021) | the same RTL |
-| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench, run 021) | the same RTL |
-| Request to response | at most 6 cycles | 5 cycles (sign-off bench, run 021) | the same RTL |
-| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`, on the same RTL before run 020; not run again in runs 020 and 021) | the same RTL |
+| Scan shift | every chain shifts | pass, 2,486 bits over 8 chains (`make scan-shift`) | pass (`make scan-shift-b`) |
+| Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench) | the same RTL |
+| Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
+| Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`, on commit 694055f, whose RTL and bench are those of run 024) | the same RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) in control logic (sign-off) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches (sign-off) | the same RTL |
-| Placed cells | about 50,000 | 79,721 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 79,721, none changed by its ECO (run 021) |
+| Placed cells | about 50,000 | 79,725 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 79,725, none changed by its ECO |
 | Starting utilization | 53% at about 1.3:1 | 54.3%, core 310.82 x 238.95 um, 1.301:1 (`make check-floorplan-final`) | the same floorplan |
 
-Figures of revision A marked sign-off come from `signoff run signoff/sf_slice.toml` in run 021's `make signoff` (the sign-off steps after the ECO's fourth pass ran again by hand, `make -o eco signoff`); the commits are bee094d for the tree stage to GDS, 498d500 for the ECO's first three passes and 791e483 for its fourth pass and the sign-off steps. Revision B's sign-off figures are run 020's (`signoff run signoff/sf_slice_eco.toml`, commit c4b9ca6), since its sign-off run of run 021 was stopped; its own checks are run 021's. The bench, mutant and coverage figures of revision A are those of run 021's sign-off run, which gave the same values as run 020's.
+Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 024, on the scripts of commit ea6a698; the own checks are those of run 024's `make signoff` steps. Revision B's sign-off step of that `make signoff` was stopped by the machine's memory, and ran again alone with the same settings (`make full-signoff-b`), as run 024's record says.
+
+What is open:
+
+- One `make signoff` from an empty build folder of a clean checkout on the committed scripts, and with it release 1.0 (`signoff run --release` on both configurations). Run 023 ran from an empty build folder on the scripts before commit ea6a698, and run 024 ran that commit's ECO and sign-off on run 023's base.
 
 ## Tools
 

@@ -336,3 +336,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 79,725 (closed layout, fill and taps excluded)
      - 11,341
      - 024-closing-run.rst
+   * - 025
+     - 8cd1b0a
+     - both revisions from an empty build folder of a clean checkout with one ``make signoff`` on a new machine, 5 h 14 min to revision A's verdict; SIGNOFF PASS for both revisions, all 18 steps passed
+     - +11.7 (sign-off)
+     - 0 (sign-off)
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS, routing and electrical checks pass
+     - 79,725 (closed layout, fill and taps excluded)
+     - 11,341
+     - 025-closing-run.rst

@@ -8,17 +8,17 @@ The picture is the flow's final routing image of run 024's closed layout of revi
 
 ## Status
 
-**Revision A: SIGNOFF PASS** (run 024, record `runs/024-closing-run.rst`; 28 checks passed, the rest not applicable). **Revision B: SIGNOFF PASS** (run 024; 29 checks passed). Release 1.0 is not marked yet: it waits for one `make signoff` from an empty build folder on the committed scripts and for `signoff run --release` on both configurations.
+**Revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS** in run 025 (record `runs/025-closing-run.rst`): one `make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record` from an empty build folder of a clean checkout of commit 8cd1b0a on a new machine rebuilt both revisions to GDS, the ECO included, and all 18 of its steps passed (revision A 28 checks passed, revision B 29, the rest not applicable). It took 5 h 14 min to revision A's verdict on this machine, whose stages all ran 1.4 to 1.8 times slower than in run 023 with the same counts. Every sign-off and clock figure equals run 024's, and `--record` left `runs/signoff.csv` unchanged. Release 1.0 waits for `signoff run --release` on both configurations, started on run 025's results.
 
-Run 023 (`runs/023-closing-run.rst`) rebuilt both revisions from an empty build folder on a new machine with one `make signoff` at 12 threads, 3 h 15 min to revision A's verdict (flow to GDS 1 h 21 min, ECO 76 min, sign-off 37 min). Routing, DRC, LVS and setup passed for the first time, and both revisions failed only on 16 pins over the slew limit, all on one held net that the ECO's check rounds after its last pass had routed again with no timing pass after them. Commit ea6a698 runs the check rounds inside each ECO pass, before its extraction, so that the next pass judges the nets they route, and leaves out the router checker's markers of one net alone. Run 024 ran `make -o finish signoff` on that commit from run 023's layout before the ECO (the same inputs, copied, not rebuilt), and revision A signed off. Against run 021:
+Run 023 (`runs/023-closing-run.rst`) rebuilt both revisions from an empty build folder with one `make signoff`, and both failed only on 16 pins over the slew limit, all on one held net that the ECO's check rounds after its last pass had routed again with no timing pass after them. Commit ea6a698 runs the check rounds inside each ECO pass, before its extraction, so that the next pass judges the nets they route, and leaves out the router checker's markers of one net alone. Run 024 ran that commit's ECO on run 023's copied base and signed off both revisions; run 025 repeated it from an empty build folder. Against run 021:
 
 - **Setup:** +11.7 ps at SS in `func` (run 021: -11.9 ps); hold +9.9 ps at FF; every mode and corner passes.
 - **Slew, capacitance, fanout:** none over (run 021: 7 pins).
 - **Routing, DRC, LVS:** 0 router violations, no open or short, no DRC marker beyond a stock block's (run 021: 205 router rule violations, 27 DRC markers, 1 short). The route session now holds the router's patches of the held wires, and the check rounds route again the nets of the checker's markers.
 
-The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command with `--record` in run 024. `signoff/pending` is empty.
+The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command with `--record` in run 024, and written again with the same content in run 025. `signoff/pending` is empty.
 
-| Target | Specification | Revision A, run 024 | Revision B, run 024 |
+| Target | Specification | Revision A, runs 024 and 025 | Revision B, runs 024 and 025 |
 | --- | --- | --- | --- |
 | Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +11.7 ps in `func` at SS: pass (sign-off) | +11.7 ps in `func` at SS, with the revision B port budgets: pass (sign-off) |
 | Hold | at SS, TT and FF in every mode | +9.9 ps at FF: pass (sign-off) | +10.0 ps at FF: pass (sign-off) |
@@ -43,11 +43,11 @@ The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command 
 | Placed cells | about 50,000 | 79,725 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 79,725, none changed by its ECO |
 | Starting utilization | 53% at about 1.3:1 | 54.3%, core 310.82 x 238.95 um, 1.301:1 (`make check-floorplan-final`) | the same floorplan |
 
-Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 024, on the scripts of commit ea6a698; the own checks are those of run 024's `make signoff` steps. Revision B's sign-off step of that `make signoff` was stopped by the machine's memory, and ran again alone with the same settings (`make full-signoff-b`), as run 024's record says.
+Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 025's `make signoff` on commit 8cd1b0a, from an empty build folder; run 024 on commit ea6a698 gave the same figures on run 023's base. The own checks are those of run 025's `make signoff` steps, which gave the same figures as run 024's. The `capped_class` figure comes from `make review` as its row says.
 
 What is open:
 
-- One `make signoff` from an empty build folder of a clean checkout on the committed scripts, and with it release 1.0 (`signoff run --release` on both configurations). Run 023 ran from an empty build folder on the scripts before commit ea6a698, and run 024 ran that commit's ECO and sign-off on run 023's base.
+- Release 1.0: `signoff run --release` on both configurations, on run 025's results, had not given its verdict when this status was written.
 
 ## Tools
 

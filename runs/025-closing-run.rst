@@ -177,7 +177,22 @@ Run time
 
 5 h 14 min from an empty build folder to revision A's verdict, and 5 h 38 min to revision B's, on this machine; run 023 took 3 h 15 min to revision A's verdict on the machine before, with the same stage counts. The time of each stage rose by about the same factor (1.4 to 1.8), the ECO's route sessions included. The aim of about five hours for revision A is met on the machine before and missed by 14 minutes on this one.
 
+Release runs
+------------
+
+``signoff run signoff/sf_slice.toml --release -j 6 --out build/signoff_release_a`` and ``signoff run signoff/sf_slice_eco.toml --release -j 6 --out build/signoff_release_b`` ran side by side on this run's results, with ``runs/signoff.csv`` as committed, 15:29 to 16:29:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sf_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 is marked on them in the README.
+
 What is open
 ------------
 
-``signoff run --release`` on both configurations started at 15:29 on this run's results, two runs side by side at 6 threads each; their verdicts are not in this record.
+Nothing on either pending list. The aim of about five hours to revision A's verdict is missed by 14 minutes on this machine, as the run time section says.

@@ -8,7 +8,7 @@ The picture is the flow's final routing image of run 024's closed layout of revi
 
 ## Status
 
-**Revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS** in run 025 (record `runs/025-closing-run.rst`): one `make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record` from an empty build folder of a clean checkout of commit 8cd1b0a on a new machine rebuilt both revisions to GDS, the ECO included, and all 18 of its steps passed (revision A 28 checks passed, revision B 29, the rest not applicable). It took 5 h 14 min to revision A's verdict on this machine, whose stages all ran 1.4 to 1.8 times slower than in run 023 with the same counts. Every sign-off and clock figure equals run 024's, and `--record` left `runs/signoff.csv` unchanged. Release 1.0 waits for `signoff run --release` on both configurations, started on run 025's results.
+**Revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS** in run 025 (record `runs/025-closing-run.rst`): one `make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record` from an empty build folder of a clean checkout of commit 8cd1b0a on a new machine rebuilt both revisions to GDS, the ECO included, and all 18 of its steps passed (revision A 28 checks passed, revision B 29, the rest not applicable). It took 5 h 14 min to revision A's verdict on this machine, whose stages all ran 1.4 to 1.8 times slower than in run 023 with the same counts. Every sign-off and clock figure equals run 024's, and `--record` left `runs/signoff.csv` unchanged. **Release 1.0** is marked on this state: its figures come from commit 8cd1b0a (scripts and design; this README's commit adds only records) and run 025's `make signoff`. `signoff run signoff/sf_slice.toml --release -j 6` gave `SIGNOFF PASS sf_slice: 29 passed` and `signoff run signoff/sf_slice_eco.toml --release -j 6` gave `SIGNOFF PASS sf_slice_eco: 30 passed`, both on run 025's results, the record check included (15:29 to 16:29, side by side).
 
 Run 023 (`runs/023-closing-run.rst`) rebuilt both revisions from an empty build folder with one `make signoff`, and both failed only on 16 pins over the slew limit, all on one held net that the ECO's check rounds after its last pass had routed again with no timing pass after them. Commit ea6a698 runs the check rounds inside each ECO pass, before its extraction, so that the next pass judges the nets they route, and leaves out the router checker's markers of one net alone. Run 024 ran that commit's ECO on run 023's copied base and signed off both revisions; run 025 repeated it from an empty build folder. Against run 021:
 
@@ -47,7 +47,7 @@ Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision 
 
 What is open:
 
-- Release 1.0: `signoff run --release` on both configurations, on run 025's results, had not given its verdict when this status was written.
+- Nothing is on the pending list of either revision. The aim of about five hours for one `make signoff` to revision A's verdict was met in run 023 (3 h 15 min) and missed in run 025 (5 h 14 min) on a slower machine.
 
 ## Tools
 

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 
 
-.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
+.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault sram-gate sram-gate-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
 	check-floorplan-final eco-pass eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
@@ -341,6 +341,14 @@ xcheck:
 xcheck-fault:
 	tests/faults/xcheck_lost_reset.sh
 
+# SRAM clock gates against the project's models and the kit's views, and the
+# same check on wrappers whose gate is always open
+sram-gate:
+	scripts/sram_gate.sh
+
+sram-gate-fault:
+	tests/faults/sram_gate_open.sh
+
 # Everything CI runs, in three lanes side by side: the flow through placement
 # followed by its three checks, the sign-off checks of the sources, and the
 # four-state simulations. Each step logs to build/ci and is counted, and a
@@ -349,7 +357,7 @@ xcheck-fault:
 # go to six of the early run's nine timing sessions and one each to the four
 # other sessions, which are single-threaded scripts.
 CI_LOGS := $(CURDIR)/build/ci
-CI_STEPS := ci-signoff xcheck xcheck-fault place flow-checks check-floorplan early
+CI_STEPS := ci-signoff xcheck xcheck-fault sram-gate sram-gate-fault place flow-checks check-floorplan early
 CI_FLOW_CORES ?= 10
 CI_EARLY_CORES ?= 6
 
@@ -378,7 +386,7 @@ ci:
 	    test $$result = passed; \
 	}; \
 	( step ci-signoff CI_SIGNOFF_CORES=$(CI_SIGNOFF_CORES) ) & \
-	( step xcheck; step xcheck-fault ) & \
+	( step xcheck; step xcheck-fault; step sram-gate; step sram-gate-fault ) & \
 	( if step place $(CI_FLOW) NUM_CORES=$(CI_FLOW_CORES); then \
 	      step flow-checks $(CI_FLOW) NUM_CORES=1 & \
 	      step check-floorplan $(CI_FLOW) NUM_CORES=1 & \
@@ -514,7 +522,7 @@ picture-b:
 # its ECO. Every step runs, and the count says what failed. The thread counts
 # add up to about 15 cores: each sign-off run 6, the ECO 4 and the own
 # checks one each.
-SIGNOFF_A_STEPS := full-signoff views clock-report-final check-floorplan-final check-vt scan-shift xcheck picture
+SIGNOFF_A_STEPS := full-signoff views clock-report-final check-floorplan-final check-vt scan-shift xcheck sram-gate picture
 SIGNOFF_B_STEPS := full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b eco-share eco-share-fault picture-b
 STEP_LOGS := $(CURDIR)/build/signoff_steps
 signoff: eco

@@ -43,7 +43,7 @@ Targets
 Memories
 --------
 
-All 22 macros are the kit's fakeram views, each behind a wrapper of its own. The kit's behavioural models OR the write data into the old word, and the 64x256 view ships no model, so the project has its own model of each macro with a plain overwrite and unknown read data on a cycle without a read. The sign-off configuration names these models. Read data is valid for one cycle only, so every word that a later stage needs is captured at the end of S2.
+All 22 macros are the kit's fakeram views, each behind a wrapper of its own that also gates the macro's clock with its enable (section SRAM clock gates). The kit's behavioural models OR the write data into the old word, and the 64x256 view ships no model, so the project has its own model of each macro with a plain overwrite and unknown read data after a clock edge without a read. The sign-off configuration names these models. Read data is valid for one cycle only, so every word that a later stage needs is captured at the end of S2.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ Every sink of ``clk`` passes the same number of drivers:
      - 8 leaves spanning at most 80 um
      - centre of the loads' bounding box
    * - Leaf
-     - ICGx4 (SLVT) for gated registers, BUFx6f for ungated, BUFx12f for an SRAM
+     - ICGx4 (SLVT) for gated registers and for an SRAM, BUFx6f for ungated registers
      - 16 gated registers spanning at most 45 um, 24 ungated spanning at most 60 um, one SRAM clock pin
      - centroid of the registers, or beside the SRAM's clock pin
 
@@ -241,13 +241,39 @@ The budget at SS follows from about 30 ps for each driver with its load and abou
 
 ``ctl_clk`` is built the same way below the mux: one BUFx16f at the centre of the control registers feeds taps of eight loads each, which feed the leaf buffers and the clones of the clock gates. In run 020 that driver fed its 19 leaves over 38 x 110 um itself, with a 139 ps slew at their inputs at TT. The divider's inverted output also feeds the control logic as data, so those loads get an inverter of their own and the clock inverter drives only the mux.
 
-The SRAMs are clocked from taps, at about the registers' arrival. Their address, data and enable inputs come from S1 registers, and their read data goes to S2 registers, so an earlier SRAM clock would take time from the S1 paths and give it to S2.
+The SRAMs are clocked from taps through their clock gates, at about the registers' arrival. Their address, data and enable inputs are formed in S1 and S4, and their read data goes to S2 registers, so an earlier SRAM clock would take time from the S1 paths and give it to S2.
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both are held at 1, and ``clk`` runs at 10 ns. Mode ``capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0 with ``clk`` at 10 ns. The clock mux then passes ``clk`` to the control registers, which are clocked without the divider's delay, so the hold of the functional paths between the two domains is checked and repaired in this mode as well.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each passes a two-register synchronizer on ``clk`` (``sf_reset_sync``) for its assertion as well as its release. Every other register has a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset, and a reset asserted asynchronously would reach those resets at any point of a running domain's cycle, resetting some registers and not others. The synchronized ``ctl_rst_n`` only stops the divider, which finishes the ``ctl_clk`` cycle in progress, so ``ctl_clk`` has no short pulse. A release register on ``clk`` then holds the control registers in reset on the first two ``ctl_clk`` edges after the restart. It changes only on ``clk`` edges that are not ``ctl_clk`` edges, so every control register sees the same value. The AXI4-Lite ready and valid outputs are held low from the stop until one ``ctl_clk`` edge after the release, and ``req_ready`` and ``ack_ready`` are gated by the synchronized core reset. The synchronizers stay off the scan chains. In test mode their outputs are bypassed from the ports.
 
-Clock gates (ICGx1 in the RTL, cloned and sized to ICGx4 at the tree stage, with the test enable on ``scan_en``) cover the channel capture registers, the tracker entries, the monitor counters and the control registers.
+Clock gates (ICGx1 in the RTL, cloned and sized to ICGx4 at the tree stage, with the test enable on ``scan_en``) cover the channel capture registers, the tracker entries, the monitor counters, the control registers and the 22 SRAMs.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``ce``, and the macro's ``ce_in`` still takes the same signal. The macro is then clocked only in the cycles in which it reads or writes. The nine macros of a bank (eight tag macros and the rank macro) share ``mem_ce[b]``, but they span the whole row, so one gate per macro keeps every gate beside its clock pin and the tree's depth unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Enable
+     - Formed in
+   * - Tag and rank, bank b
+     - ``mem_ce[b]``: the walk after reset, an issuing lookup of bank b, or the S4 write of bank b
+     - ``sf_issue``, from the issue decision in S1 and the S4 registers
+   * - Monitor, class k
+     - the walk, the S4 write of class k, or a lookup of class k issuing to a sampled set
+     - ``sf_monitor``, from the same issue decision
+
+The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. That pin takes the clock at the tap's output, where the SRAM's clock buffer took it before, and the gate adds its own delay (about 35 ps at SS with the SRAM's 25 fF pin) on the way to the macro. The enable path therefore ends about that delay earlier than it did at ``ce_in``, and against the gate's setup instead of the macro's 50 ps. It is timed as an ordinary setup check of the gate at SS in mode ``func``.
+
+At the tree stage (``flow/clock_tree.tcl``) the gate takes the place of the BUFx12f that used to drive each SRAM clock pin. It is sized to ICGx4 (SLVT), placed beside the pin and fed from a tap, so every SRAM keeps the same number of drivers as every register.
+
+The test enable is ``scan_en``, as for the other gates. In ``shift`` the gate is open and the macros are clocked on every shift edge, as without the gate, and their contents are not observed. In ``capture`` the gate follows ``ce`` from the scan registers, so its enable logic is tested as ordinary logic.
+
+Without the gate, an edge with ``ce`` low leaves the read data unknown, both in the kit's views and in the project's models. With the gate no such edge reaches the macro, so it keeps the last word it read until its next access. The pipeline takes read data only in the cycle after the read, where both give the same word. ``make sram-gate`` checks this on the wrappers with the project's models and with the kit's views of the 256x128 and 256x64 macros (the kit has no model of the 64x256 macro), and ``make sram-gate-fault`` shows that the check fails on wrappers whose gate is always open.
 
 Floorplan
 ---------
@@ -286,7 +312,38 @@ The class stop adds three one-cycle paths, each a few gates and a wire. The S3 e
 Power
 -----
 
-The macros draw 102 mW under the stated assumption (80 + 6 + 16). The static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The sign-off command's drop analysis takes the supply at bumps: each rail has one every 40 um across and 50 um up, the rails offset by 20 um and 25 um, and a bump's 16 um pad feeds every M9 strap of its rail under it (``make bumps`` writes these points into the sign-off configuration from the grid).
+The sign-off's power figure runs the testbench's workload on the final netlist at SS and adds the stated power of each macro (5 mW per 256x128, 3 mW per 256x64 and 4 mW per 64x256, 102 mW in all) to the macro's own Liberty power. Release 1.0 drew 178.2 mW in run 026, its rebuild on the release machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Note
+   * - Stated macro power
+     - 102.0
+     - fixed by the specification
+   * - Macro Liberty power
+     - 56.8
+     - about 2.43 mW of internal power per macro, from 1.345 pJ on each edge of its clock pin, enabled or not
+   * - Clock network and clock gates
+     - 5.0
+     - 552 gates
+   * - Registers
+     - 5.4
+     - 10,318 flip-flops
+   * - Combinational logic
+     - 9.1
+     -
+   * - Total
+     - 178.2
+     - of which 1.8 mW leakage
+
+The specification asks for at most 150 mW in both revisions. In the workload ``ce`` is high in 41.7% of cycles on the tag and rank macros and in about 2% on the monitor macros, while every macro clock toggles in every cycle. Gating each macro's clock with its enable (section SRAM clock gates) should therefore leave 18 x 2.43 x 0.417 = 18.2 mW of the 18 tag and rank macros' 43.7 mW and 0.2 mW of the monitor macros' 9.7 mW, a saving of about 35 mW, or 143 mW in all. The 22 gates take the place of 22 clock buffers of about the same power.
+
+This saving follows the kit's SRAM model, which charges each clock edge in full. A compiled memory draws much less on an idle clock edge, so on silicon the saving would be smaller, and the figure above is an upper bound for it.
+
+The static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The sign-off command's drop analysis takes the supply at bumps: each rail has one every 40 um across and 50 um up, the rails offset by 20 um and 25 um, and a bump's 16 um pad feeds every M9 strap of its rail under it (``make bumps`` writes these points into the sign-off configuration from the grid).
 
 The first grid, with 1.6 um M8 and M9 straps every 20 um for each rail and vias stacked from M5 to M8, dropped 5.70% on VDD and 4.88% on VSS in run 008's sign-off, with 181.3 mW in all, and its stacked vias broke two DRC rules. The mesh layers are 0.401 ohm a square in the sign-off extraction, so the grid was rebuilt with 60% of M8 and M9 in straps (the deck allows no strap over 2 um wide and asks for 1 um beside a wide one) and with M7 straps in place of the stacked vias. On run 008's routed database with only the grid replaced (``make grid-trial``), the drop is 0.94% on VDD and 1.30% on VSS, which leaves the level above the rest of the 3%.
 
@@ -294,6 +351,8 @@ RTL freeze
 ----------
 
 The RTL was frozen from the first full pass of revision A (run 006) on. A later change needs a reason from a report, a review case or a failing test, and its commit names that reason. The capped-class stall (review case 21) is such a case. Its fix, specified in section Class cap and request stop and in the interface specification, section Class stop, adds a port, flops and pipeline logic. The changed sections were read against the statement of work like the plan (design review rows 23 to 37), and the pipeline model covers the S3 take and cancel, the S1 line compare, the bypass rule, the entry hold and the parking-slot count. Revision A is rebuilt from synthesis with the fix, the freeze point moves to its first full pass, and revision B is proved equivalent to that RTL.
+
+Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power report, in which the macros' Liberty power is 56.8 of the 178.2 mW and comes from clock edges on which most macros do nothing (section Power). The changed sections were read against the statement of work before the change was built (design review rows 38 on). The freeze point moves to the first full pass of release 1.1, and revision B is proved equivalent to that RTL.
 
 Revision B
 ----------

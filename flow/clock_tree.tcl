@@ -220,19 +220,20 @@ puts "sf: clock tree: [llength $registers] ungated registers, [llength $gates] c
 set leaves [sf_leaf_buffers $registers $leaf_sinks $leaf_span [sf_master $leaf_cell] sf_clock_leaf]
 lappend leaves {*}[sf_gate_clones $gates $gate_sinks $gate_span [sf_master $gate_cell] sf_clock_gate]
 
-# SRAM clock buffers beside their pins
-set sram_cell BUFx12f_ASAP7_75t_SL
-set index 0
-foreach entry $::sf_sram_clock_pins {
-    set iterm [lindex $entry 0]
-    lassign [sf_iterm_location $iterm] x y
-    lassign [sf_driver [sf_master $sram_cell] "sf_clock_sram_$index" $x $y A Y] inst net input
-    $iterm connect $net
-    lappend leaves [list $x $y $input]
-    incr index
+# SRAM clock gates beside their pins
+# A gate's delay with the SRAM's 25 fF pin is close to a register gate's
+# with its 16 registers, so the SRAMs keep about the registers' arrival.
+set sram_gate_cell ICGx4_ASAP7_75t_SL
+foreach entry $::sf_sram_gates {
+    lassign $entry gate pin
+    lassign [sf_iterm_location $pin] x y
+    $gate swapMaster [sf_master $sram_gate_cell]
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    lappend leaves [list $x $y [$gate findITerm CLK]]
 }
-set ::sf_sram_clock_pins {}
-puts "sf: clock tree: $index SRAM clock buffers"
+puts "sf: clock tree: [llength $::sf_sram_gates] SRAM clock gates"
+set ::sf_sram_gates {}
 
 # Give each group of loads a driver
 proc sf_level {loads size span master prefix} {

@@ -7,20 +7,32 @@ set block [ord::get_db_block]
 # are routed above M3, so the tree's buffers are spaced for the upper layers.
 set_wire_rc -clock -layers {M5 M6 M7}
 
-# Take the SRAM clock pins off the tree
-# Each SRAM gets a clock buffer of its own below a tap of the core clock tree.
-set ::sf_sram_clock_pins {}
+# Take the SRAM clock gates off the tree
+# Each SRAM's clock gate becomes a leaf of its own below a tap of the core
+# clock tree, beside the SRAM's clock pin.
+set ::sf_sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        error "macro [$inst getName] has no clock net"
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set gate ""
+    set loads 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
     }
-    lappend ::sf_sram_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $loads != 1} {
+        error "macro [$inst getName] is not clocked by a clock gate of its own"
+    }
+    lappend ::sf_sram_gates [list $gate $pin]
+    [$gate findITerm CLK] disconnect
 }
-puts "sf: [llength $::sf_sram_clock_pins] SRAM clock pins taken off the tree"
+puts "sf: [llength $::sf_sram_gates] SRAM clock gates taken off the tree"
 
 # Take the clock divider off the tree
 # The register that drives the divided clock is reconnected to the root net,

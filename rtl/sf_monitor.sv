@@ -64,12 +64,13 @@ module sf_monitor (
         assign address = init_active ? init_index[5:0] : (write ? s4_index : s1_index);
 
         sf_sram_mon u_sram_mon (
-            .clk   (clk),
-            .ce    (write | read),
-            .we    (write),
-            .addr  (address),
-            .wdata (init_active ? init_word : s4_word),
-            .rdata (read_word[k])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ce      (write | read),
+            .we      (write),
+            .addr    (address),
+            .wdata   (init_active ? init_word : s4_word),
+            .rdata   (read_word[k])
         );
     end
 

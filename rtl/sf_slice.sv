@@ -391,12 +391,13 @@ module sf_slice #(
         end
 
         sf_sram_rank u_sram_rank (
-            .clk   (clk),
-            .ce    (mem_ce[b]),
-            .we    (mem_we[b]),
-            .addr  (mem_addr[8*b +: 8]),
-            .wdata (rank_wdata),
-            .rdata (rank_rdata[b])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ce      (mem_ce[b]),
+            .we      (mem_we[b]),
+            .addr    (mem_addr[8*b +: 8]),
+            .wdata   (rank_wdata),
+            .rdata   (rank_rdata[b])
         );
     end
 

@@ -70,21 +70,23 @@ module sf_tag_channel (
 
     // even macro holds local ways 0 and 1, odd macro ways 2 and 3
     sf_sram_tag u_sram_even (
-        .clk   (clk),
-        .ce    (mem_ce),
-        .we    (mem_we),
-        .addr  (mem_addr),
-        .wdata ({write_entry[1], write_entry[0]}),
-        .rdata (even_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (mem_ce),
+        .we      (mem_we),
+        .addr    (mem_addr),
+        .wdata   ({write_entry[1], write_entry[0]}),
+        .rdata   (even_rdata)
     );
 
     sf_sram_tag u_sram_odd (
-        .clk   (clk),
-        .ce    (mem_ce),
-        .we    (mem_we),
-        .addr  (mem_addr),
-        .wdata ({write_entry[3], write_entry[2]}),
-        .rdata (odd_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (mem_ce),
+        .we      (mem_we),
+        .addr    (mem_addr),
+        .wdata   ({write_entry[3], write_entry[2]}),
+        .rdata   (odd_rdata)
     );
 
     assign read_entry[0] = even_rdata[63:0];

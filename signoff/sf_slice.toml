@@ -1,6 +1,6 @@
 # Sign-off configuration of the snoop filter slice, revision A
 
-include = "signoff/sf_slice.limits.toml"
+include = ["signoff/sf_slice.targets.toml", "signoff/sf_slice.limits.toml"]
 design = "design.json"
 patience = 4
 

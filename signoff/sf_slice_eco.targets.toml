@@ -37,3 +37,8 @@ max = 3.0
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
+
+# Power on the workload at the power corner, as in revision A
+[[goal]]
+figure = "power_mw"
+max = 150.0

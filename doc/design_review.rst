@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed.
+The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +229,38 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
      - low
      - The largest count is 18 (5 bits). The plan lists the paths with their wire and counts the parking and hold bits in the estimate.
      - Extra bench run ``capped_class`` prints the peak count
+   * - 38
+     - The plan said that the specification asks for at most 150 mW. The statement of work has no power limit, and the 102 mW of stated macro power is an assumption for the drop analysis, so the reopened RTL freeze had no stated reason.
+     - high
+     - The 150 mW is release 1.1's own goal, in the targets file of each revision, and the plan says so. The freeze moves for the power report of release 1.0, as section RTL freeze states.
+     - Sign-off goal ``power_mw`` in both revisions (closing run 028)
+   * - 39
+     - The plan gave the SRAM clock gate 35 ps at SS. ICGx4's rising delay with the 25 fF pin is about 47 ps against 22 ps for the BUFx12f, so the SRAMs are clocked about 25 ps later. S2 loses that time, the macro inputs need that much more hold delay, and the enable loses about 27 ps, not 35. The timing budget still ended the enable at the macro's setup.
+     - medium
+     - The SRAM clock gate and timing budget sections give the corrected figures. At the tree stage the gate enables have +58 ps (release 1.0's ``ce_in`` +76 ps).
+     - Run 027 (tree stage) and closing run 028: gate enable slack, S2 paths and hold buffers in the run record
+   * - 40
+     - The plan's power table cited a run that had no record, put the standard cells' 1.8 mW of leakage under the total though the macros alone leak 2.8 mW, and its macro row did not add up from 22 x 2.43 mW.
+     - medium
+     - Run 026 rebuilds release 1.0 and its record holds the power parts from the sign-off report. The table splits the macro row into internal and leakage power.
+     - Run 026
+   * - 41
+     - The plan said that the review came before the change was built, but the change had been through a trial and its closing run had started.
+     - medium
+     - Section RTL freeze says when the review was made.
+     - None needed
+   * - 42
+     - The plan said that scan capture tests the enable logic. The enables reach only the gates and the macros, which scan does not observe, as ``ce_in`` was not before.
+     - low
+     - The claim is removed.
+     - None. The last terms of the enables stay unobserved by scan, as in release 1.0
+   * - 43
+     - The new SRAM gate testbench is in ``tests/`` rather than ``tb/``.
+     - low
+     - Kept in ``tests/`` with the other checks of the project's own, because ``tb/`` holds the released bench, which is locked.
+     - ``make sram-gate``
+   * - 44
+     - The monitor's enable covers only the first 64 cycles of the walk and only allocating lookups. The macro power rests on a typical-only view.
+     - low
+     - The enable table and section Power say so.
+     - None needed

@@ -261,17 +261,17 @@ Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``c
      - Enable
      - Formed in
    * - Tag and rank, bank b
-     - ``mem_ce[b]``: the walk after reset, an issuing lookup of bank b, or the S4 write of bank b
+     - ``mem_ce[b]``: the walk after reset, a lookup of bank b issuing, or the S4 write of bank b
      - ``sf_issue``, from the issue decision in S1 and the S4 registers
    * - Monitor, class k
-     - the walk, the S4 write of class k, or a lookup of class k issuing to a sampled set
+     - the first 64 cycles of the walk, the S4 write of class k, or an allocating lookup of class k issuing to a sampled set
      - ``sf_monitor``, from the same issue decision
 
-The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. That pin takes the clock at the tap's output, where the SRAM's clock buffer took it before, and the gate adds its own delay (about 35 ps at SS with the SRAM's 25 fF pin) on the way to the macro. The enable path therefore ends about that delay earlier than it did at ``ce_in``, and against the gate's setup instead of the macro's 50 ps. It is timed as an ordinary setup check of the gate at SS in mode ``func``.
+The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. That pin takes the clock at the tap's output, where the SRAM's clock buffer took it before. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f, so every SRAM is clocked about 25 ps later than in release 1.0. The enable's required time moves from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 27 ps. Release 1.0's worst ``ce_in`` slack was +76 ps at the tree stage, and this design's worst gate enable slack at the same stage is +58 ps (both with placement estimates). The enable is timed as an ordinary setup check of the gate at SS in every mode.
 
 At the tree stage (``flow/clock_tree.tcl``) the gate takes the place of the BUFx12f that used to drive each SRAM clock pin. It is sized to ICGx4 (SLVT), placed beside the pin and fed from a tap, so every SRAM keeps the same number of drivers as every register.
 
-The test enable is ``scan_en``, as for the other gates. In ``shift`` the gate is open and the macros are clocked on every shift edge, as without the gate, and their contents are not observed. In ``capture`` the gate follows ``ce`` from the scan registers, so its enable logic is tested as ordinary logic.
+The test enable is ``scan_en``, as for the other gates. In ``shift`` the gate is open and the macros are clocked on every shift edge, as without the gate, and their contents and read data are not observed. In ``capture`` the gate follows ``ce``, which, like ``ce_in`` before, reaches only the gates and the macros, so the last terms of the enables are not observed by scan.
 
 Without the gate, an edge with ``ce`` low leaves the read data unknown, both in the kit's views and in the project's models. With the gate no such edge reaches the macro, so it keeps the last word it read until its next access. The pipeline takes read data only in the cycle after the read, where both give the same word. ``make sram-gate`` checks this on the wrappers with the project's models and with the kit's views of the 256x128 and 256x64 macros (the kit has no model of the 64x256 macro), and ``make sram-gate-fault`` shows that the check fails on wrappers whose gate is always open.
 
@@ -303,7 +303,7 @@ Utilization here is standard-cell plus macro area over core area, as the sign-of
 Timing budget
 -------------
 
-At SS the macro clock-to-output is 218 ps, plus 10% derate for a view that is typical only, so S2 has about 800 ps for the channel compare and capture. S3 is the longest stage. Counted gate by gate at SS in LVT, a class count, quota compare, masked search and rank update in one cycle come to about 1,300 ps of logic plus up to 150 ps of wire, against about 945 ps. With the class counts and pairwise order moved to S2 and the rank update to S4, S3 keeps the class sums, four quota compares, the group masks and a search over the precomputed order. S1 carries the 32-entry 36-bit address match and the read address fan-out to ten macros, with 50 ps of macro setup.
+At SS the macro clock-to-output is 218 ps, plus 10% derate for a view that is typical only, so S2 has about 800 ps for the channel compare and capture. S3 is the longest stage. Counted gate by gate at SS in LVT, a class count, quota compare, masked search and rank update in one cycle come to about 1,300 ps of logic plus up to 150 ps of wire, against about 945 ps. With the class counts and pairwise order moved to S2 and the rank update to S4, S3 keeps the class sums, four quota compares, the group masks and a search over the precomputed order. S1 carries the 32-entry 36-bit address match and the read address fan-out to ten macros, with 50 ps of macro setup. The macros' enables end at their clock gates, with 45 ps of setup at the gate's clock pin, which takes the clock about 47 ps before the macro. The gate delay clocks the macros about 25 ps later than the 22 ps buffer of release 1.0 did, so S2 has about 775 ps instead of 800 ps, and the macros' 50 ps input hold needs about 25 ps more of hold delay.
 
 The port budgets leave, after the 33 ps setup uncertainty, 678 ps for request inputs into the P0 registers in revision A and 578 ps in revision B, and 678 ps and 528 ps for responses out of their registers. The base is closed with revision B's west-edge budgets as flow margins, so the ECO need not touch the west edge. ``req_stop`` leaves its flop with 678 ps in both revisions.
 
@@ -339,9 +339,9 @@ The sign-off's power figure runs the testbench's workload on the final netlist a
      - 178.2
      - of which 1.8 mW leakage
 
-The specification asks for at most 150 mW in both revisions. In the workload ``ce`` is high in 41.7% of cycles on the tag and rank macros and in about 2% on the monitor macros, while every macro clock toggles in every cycle. Gating each macro's clock with its enable (section SRAM clock gates) should therefore leave 18 x 2.43 x 0.417 = 18.2 mW of the 18 tag and rank macros' 43.7 mW and 0.2 mW of the monitor macros' 9.7 mW, a saving of about 35 mW, or 143 mW in all. The 22 gates take the place of 22 clock buffers of about the same power.
+Release 1.1 sets itself a goal of at most 150 mW in both revisions, at the same clock, outline, function and workload, because each milliwatt of the slice is 32 mW of the processor. In the workload ``ce`` is high in 41.7% of cycles on the tag and rank macros and in about 2% on the monitor macros, while every macro clock toggles in every cycle. Gating each macro's clock with its enable (section SRAM clock gates) should therefore leave 18 x 2.43 x 0.417 = 18.2 mW of the 18 tag and rank macros' 43.7 mW and 0.2 mW of the monitor macros' 9.7 mW, a saving of about 35 mW, or 143 mW in all. The 22 gates take the place of 22 clock buffers of about the same power.
 
-This saving follows the kit's SRAM model, which charges each clock edge in full. A compiled memory draws much less on an idle clock edge, so on silicon the saving would be smaller, and the figure above is an upper bound for it.
+This saving follows the kit's SRAM model, which charges each clock edge in full. A compiled memory draws much less on an idle clock edge, so on silicon the saving would be smaller, and the figure above is an upper bound for it. The macro's Liberty view is also characterized at typical only (0.7 V, 25 C) and used at SS as it is, so the macro figures are estimates.
 
 The static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The sign-off command's drop analysis takes the supply at bumps: each rail has one every 40 um across and 50 um up, the rails offset by 20 um and 25 um, and a bump's 16 um pad feeds every M9 strap of its rail under it (``make bumps`` writes these points into the sign-off configuration from the grid).
 
@@ -352,7 +352,7 @@ RTL freeze
 
 The RTL was frozen from the first full pass of revision A (run 006) on. A later change needs a reason from a report, a review case or a failing test, and its commit names that reason. The capped-class stall (review case 21) is such a case. Its fix, specified in section Class cap and request stop and in the interface specification, section Class stop, adds a port, flops and pipeline logic. The changed sections were read against the statement of work like the plan (design review rows 23 to 37), and the pipeline model covers the S3 take and cancel, the S1 line compare, the bypass rule, the entry hold and the parking-slot count. Revision A is rebuilt from synthesis with the fix, the freeze point moves to its first full pass, and revision B is proved equivalent to that RTL.
 
-Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power report, in which the macros' Liberty power is 56.8 of the 178.2 mW and comes from clock edges on which most macros do nothing (section Power). The changed sections were read against the statement of work before the change was built (design review rows 38 on). The freeze point moves to the first full pass of release 1.1, and revision B is proved equivalent to that RTL.
+Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power report, in which the macros' Liberty power is 56.8 of the 178.2 mW and comes from clock edges on which most macros do nothing (section Power). The changed sections were read against the statement of work, the plan and the interface specification while the change was taken through a first trial and its closing run started (design review rows 38 to 44). No finding changed the RTL or the flow. The freeze point moves to the first full pass of release 1.1, and revision B is proved equivalent to that RTL.
 
 Revision B
 ----------

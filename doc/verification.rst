@@ -106,8 +106,11 @@ Results
      - 5 cycles (limit 6)
      - bench ``workload``
    * - Mutants
-     - 28 of 30 caught (93.3%), 19 of 20 in control logic (95%)
-     - ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 3db921d with the runs of this change
+     - 26 of 30 caught (86.7%), 17 of 20 in control logic (85.0%) by the design's own bench, which is the figure that binds at a release (limits 85% and 70%). With the review bench, 28 of 30 (93.3%) and 19 of 20 (95%)
+     - ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 63e7408 (SRAM clock gates), the same survivors as on commit 3db921d
+   * - SRAM clock gates
+     - read data held through every stopped cycle, one macro clock edge for each enabled or shift cycle, with the project's models and the kit's views. The check fails on wrappers whose gate is always open
+     - ``make sram-gate`` and ``make sram-gate-fault``
    * - Coverage
      - 99.8% of lines (888 of 890), 98.9% of branches (280 of 283)
      - the same run

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 
 
-.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place ci-signoff bench review model xcheck xcheck-fault sram-gate sram-gate-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
+.PHONY: eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place sram-enable-slack ci-signoff bench review model xcheck xcheck-fault sram-gate sram-gate-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
 	check-floorplan-final eco-pass eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
@@ -314,6 +314,13 @@ clean-flow:
 	$(ORFS) clean_all
 
 # Timing, size and Vt share of the placed database
+# Worst slack to the SRAM clock gates' enables and the SRAM enables
+SRAM_ENABLE_ODB ?= $(RESULTS)/4_cts.odb
+SRAM_ENABLE_SPEF ?=
+sram-enable-slack:
+	REPORT_ODB=$(abspath $(SRAM_ENABLE_ODB)) REPORT_SPEF=$(if $(SRAM_ENABLE_SPEF),$(abspath $(SRAM_ENABLE_SPEF))) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/sram_enable_slack.tcl RUN_LOG_NAME_STEM=sram_enable_slack
+
 report-place: $(RESULTS)/3_place.odb
 	REPORT_ODB=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_place
 

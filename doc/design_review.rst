@@ -237,7 +237,7 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
    * - 39
      - The plan gave the SRAM clock gate 35 ps at SS. ICGx4's rising delay with the 25 fF pin is about 47 ps against 22 ps for the BUFx12f, so the SRAMs are clocked about 25 ps later. S2 loses that time, the macro inputs need that much more hold delay, and the enable loses about 27 ps, not 35. The timing budget still ended the enable at the macro's setup.
      - medium
-     - The SRAM clock gate and timing budget sections give the corrected figures. At the tree stage the gate enables have +58 ps (release 1.0's ``ce_in`` +76 ps).
+     - The SRAM clock gate and timing budget sections give the corrected figures. At the end of the tree stage the gate enables have +36.8 ps (release 1.0's ``ce_in`` +47.2 ps).
      - Run 027 (tree stage) and closing run 028: gate enable slack, S2 paths and hold buffers in the run record
    * - 40
      - The plan's power table cited a run that had no record, put the standard cells' 1.8 mW of leakage under the total though the macros alone leak 2.8 mW, and its macro row did not add up from 22 x 2.43 mW.

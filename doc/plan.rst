@@ -267,7 +267,7 @@ Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``c
      - the first 64 cycles of the walk, the S4 write of class k, or an allocating lookup of class k issuing to a sampled set
      - ``sf_monitor``, from the same issue decision
 
-The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. That pin takes the clock at the tap's output, where the SRAM's clock buffer took it before. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f, so every SRAM is clocked about 25 ps later than in release 1.0. The enable's required time moves from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 27 ps. Release 1.0's worst ``ce_in`` slack was +76 ps at the tree stage, and this design's worst gate enable slack at the same stage is +58 ps (both with placement estimates). The enable is timed as an ordinary setup check of the gate at SS in every mode.
+The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. That pin takes the clock at the tap's output, where the SRAM's clock buffer took it before. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f, so every SRAM is clocked about 25 ps later than in release 1.0. The enable's required time moves from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 27 ps. At the end of the tree stage, with placement estimates (``make sram-enable-slack``), release 1.0's worst ``ce_in`` slack was +47.2 ps and this design's worst gate enable slack is +36.8 ps. The enable is timed as an ordinary setup check of the gate at SS in every mode.
 
 At the tree stage (``flow/clock_tree.tcl``) the gate takes the place of the BUFx12f that used to drive each SRAM clock pin. It is sized to ICGx4 (SLVT), placed beside the pin and fed from a tap, so every SRAM keeps the same number of drivers as every register.
 

@@ -312,7 +312,7 @@ The class stop adds three one-cycle paths, each a few gates and a wire. The S3 e
 Power
 -----
 
-The sign-off's power figure runs the testbench's workload on the final netlist at SS and adds the stated power of each macro (5 mW per 256x128, 3 mW per 256x64 and 4 mW per 64x256, 102 mW in all) to the macro's own Liberty power. Release 1.0 drew 178.2 mW in run 026, its rebuild on the release machine:
+The sign-off's power figure runs the testbench's workload on the final netlist at SS and adds the stated power of each macro (5 mW per 256x128, 3 mW per 256x64 and 4 mW per 64x256, 102 mW in all) to the macro's own Liberty power. Release 1.0 drew 178.2 mW in its closing run 025. Run 026 rebuilt it on the release machine and gave 178.17 mW on its routed layout before the timing ECO, split as follows (``scripts/power_parts.py`` on that run's power report):
 
 .. list-table::
    :header-rows: 1
@@ -321,25 +321,51 @@ The sign-off's power figure runs the testbench's workload on the final netlist a
      - mW
      - Note
    * - Stated macro power
-     - 102.0
+     - 102.00
      - fixed by the specification
-   * - Macro Liberty power
-     - 56.8
-     - about 2.43 mW of internal power per macro, from 1.345 pJ on each edge of its clock pin, enabled or not
-   * - Clock network and clock gates
-     - 5.0
-     - 552 gates
+   * - Macro Liberty internal power
+     - 53.44
+     - 2.43 mW per macro, from 1.345 pJ on each edge of its clock pin, enabled or not
+   * - Macro Liberty switching and leakage
+     - 3.31
+     - of which 2.84 mW leakage (0.129 mW per macro)
+   * - Clock network
+     - 4.95
+     - the tree's drivers and 552 clock gates (0.76 mW)
    * - Registers
-     - 5.4
+     - 5.37
      - 10,318 flip-flops
    * - Combinational logic
-     - 9.1
+     - 9.10
      -
    * - Total
-     - 178.2
-     - of which 1.8 mW leakage
+     - 178.17
+     - 1.75 mW of it is standard-cell leakage
 
-Release 1.1 sets itself a goal of at most 150 mW in both revisions, at the same clock, outline, function and workload, because each milliwatt of the slice is 32 mW of the processor. In the workload ``ce`` is high in 41.7% of cycles on the tag and rank macros and in about 2% on the monitor macros, while every macro clock toggles in every cycle. Gating each macro's clock with its enable (section SRAM clock gates) should therefore leave 18 x 2.43 x 0.417 = 18.2 mW of the 18 tag and rank macros' 43.7 mW and 0.2 mW of the monitor macros' 9.7 mW, a saving of about 35 mW, or 143 mW in all. The 22 gates take the place of 22 clock buffers of about the same power.
+Release 1.1 sets itself a goal of at most 150 mW in both revisions, at the same clock, outline, function and workload, because each milliwatt of the slice is 32 mW of the processor. In the workload ``ce`` is high in 41.7% of cycles on the tag and rank macros and in about 2% on the monitor macros, while every macro clock toggles in every cycle. Gating each macro's clock with its enable (section SRAM clock gates) should therefore leave 18 x 2.43 x 0.417 = 18.2 mW of the 18 tag and rank macros' 43.7 mW of internal power and 0.2 mW of the monitor macros' 9.7 mW, a saving of about 35 mW, or 143 mW in all. The 22 gates take the place of 22 clock buffers of about the same power.
+
+The standard cells draw 19.4 mW, so the logic changes that were considered would each save little against the 35 mW above, at the cost of another full pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Share it acts on (run 026)
+     - Expected saving
+   * - Remove hold buffers
+     - 1,738 HB cells, 0.02 mW
+     - under 0.02 mW
+   * - SLVT cells with slack back to LVT
+     - 19,136 SLVT cells, 0.76 mW of leakage
+     - under 0.7 mW
+   * - Registers behind a feedback multiplexer moved behind clock gates
+     - 10,318 flip-flops, 5.37 mW, about 0.5 uW each, most of it at the clock pin
+     - about 1 mW for 2,000 such registers, with their leaf buffers
+   * - No reset on data registers
+     - part of the 9.10 mW of logic
+     - a fraction of 1 mW
+
+Release 1.1 makes none of them, because the SRAM clock gates alone are expected to meet the goal with about 7 mW to spare.
 
 This saving follows the kit's SRAM model, which charges each clock edge in full. A compiled memory draws much less on an idle clock edge, so on silicon the saving would be smaller, and the figure above is an upper bound for it. The macro's Liberty view is also characterized at typical only (0.7 V, 25 C) and used at SS as it is, so the macro figures are estimates.
 

@@ -347,3 +347,25 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 79,725 (closed layout, fill and taps excluded)
      - 11,341
      - 025-closing-run.rst
+   * - 026
+     - 518ae79
+     - release 1.0 rebuilt to its routed layout at 6 threads, the timing ECO stopped at its start; power 178.17 mW before the ECO, split into parts for the plan
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - 
+     - 026-release-1.0-rebuild.rst
+   * - 027
+     - 63e7408
+     - SRAM clock gates through the tree stage; gate enables +36.8 ps, 232 more hold buffers than release 1.0
+     - +20.0 (end of tree stage)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 027-sram-gate-trial.rst

@@ -25,6 +25,7 @@ def total(selected, column="total_w"):
 
 macros = [row for row in rows if row["cell"].startswith("fakeram")]
 cells = [row for row in rows if not row["cell"].startswith("fakeram")]
+logic = [row for row in cells if not row["cell"].startswith(("FILLER", "DECAP", "TAPCELL"))]
 liberty = total(macros)
 stated = figures["macro_power_mw"] - liberty
 
@@ -54,10 +55,10 @@ groups = [
     ("hold buffers (HB*)", lambda row: row["cell"].startswith("HB")),
     ("flip-flops (DFF*, SDF*)", lambda row: row["cell"].startswith(("DFF", "SDF"))),
     ("clock gates (ICG*)", lambda row: row["cell"].startswith("ICG")),
-    ("SLVT cells, leakage only", lambda row: row["cell"].endswith("_SL")),
+    ("SLVT cells, fill and decaps aside, leakage only", lambda row: row["cell"].endswith("_SL")),
     ("buffers and inverters (BUF*, INV*)", lambda row: row["cell"].startswith(("BUF", "INV"))),
 ]
 for name, test in groups:
-    selected = [row for row in cells if test(row)]
+    selected = [row for row in logic if test(row)]
     column = "leakage_w" if "leakage only" in name else "total_w"
     print(f"power_parts: {name}: {len(selected)} cells, {total(selected, column):.2f} mW")

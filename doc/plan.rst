@@ -356,7 +356,7 @@ The standard cells draw 19.4 mW, so the logic changes that were considered would
      - 1,738 HB cells, 0.02 mW
      - under 0.02 mW
    * - SLVT cells with slack back to LVT
-     - 19,136 SLVT cells, 0.76 mW of leakage
+     - 6,506 SLVT cells, 0.76 mW of leakage
      - under 0.7 mW
    * - Registers behind a feedback multiplexer moved behind clock gates
      - 10,318 flip-flops, 5.37 mW, about 0.5 uW each, most of it at the clock pin

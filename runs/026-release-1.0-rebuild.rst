@@ -27,7 +27,7 @@ Release 1.0's closing run 025 gave 178.2 mW after the ECO (``runs/signoff.csv``:
    power_parts: hold buffers (HB*): 1738 cells, 0.02 mW
    power_parts: flip-flops (DFF*, SDF*): 10318 cells, 5.37 mW
    power_parts: clock gates (ICG*): 552 cells, 0.76 mW
-   power_parts: SLVT cells, leakage only: 19136 cells, 0.76 mW
+   power_parts: SLVT cells, fill and decaps aside, leakage only: 6506 cells, 0.76 mW
    power_parts: buffers and inverters (BUF*, INV*): 17089 cells, 8.10 mW
 
 Every macro draws the same internal power whatever its traffic, because the kit's SRAM Liberty charges each edge of the clock pin. The plan (section Power) derives the expected savings from these parts.

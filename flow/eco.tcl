@@ -113,6 +113,12 @@ report_mode $eco_mode "before repair"
 
 # Repair with the routed wires as the estimate for nets that keep them
 remove_fillers
+# Keep the incremental global route on the flow's layers
+# This session sets no layer range of its own, so the global router could
+# use M8 and M9. In run 028 the fourth ECO pass gave a net a guide on M8,
+# which the route session refused.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # The tree stage places every clock cell (flow/clock_tree.tcl), and the ECO

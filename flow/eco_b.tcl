@@ -109,6 +109,12 @@ puts "sf: eco_b holds [dict size $clock_insts] clock cells, registers and macros
 # Move the pins and remove their old wires
 # Each bterm is taken off its net and put back, so that the incremental
 # global route sees the net as changed.
+# Keep the incremental global route on the flow's layers
+# This session sets no layer range of its own, so the global router could
+# use M8 and M9. In run 028 the fourth ECO pass gave a net a guide on M8,
+# which the route session refused.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 set pin_nets [sf_place_north_pins]
 foreach net $pin_nets {

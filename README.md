@@ -57,7 +57,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command that CI runs: sign-off of lock, design, bench, mutants and coverage, the four-state checks, and the flow through placement with its own checks and `signoff run --early`, side by side on 15 cores. The flow runs as the variant `ci`, whose global placement is neither timing- nor routability-driven, since no CI check judges timing or congestion; each step's log is in `build/ci` |
+| `make ci` | The test command that CI runs: sign-off of lock, design, bench, mutants and coverage, the four-state and SRAM clock gate checks, and the flow through placement with its own checks and `signoff run --early`, side by side on 15 cores. The flow runs as the variant `ci`, whose global placement is neither timing- nor routability-driven, since no CI check judges timing or congestion; each step's log is in `build/ci` |
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
 | `make review` | Builds the directed review-case bench and runs its ten runs, among them `capped_class`, `capped_ignore` and `behind_s3` for the class stop and four runs written for surviving mutants |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
@@ -67,6 +67,9 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make cts`, `make route`, `make finish` | Clock trees, the control clock path repair and hold repair in shift and capture, global and detailed routing, final database and GDS |
 | `make clock-report` | Insertion delay and port-register skew of both clocks at both corners |
 | `make xcheck`, `make scan-shift`, `make check-vt` | Four-state reset check, scan shift through every chain, SLVT share |
+| `make sram-gate` | The SRAM clock gates with the project's SRAM models and the kit's views: read data held while a macro's clock is stopped, one macro clock edge for each enabled or shift cycle; `make sram-gate-fault` shows it failing on wrappers whose gate is always open |
+| `make sram-enable-slack` | Worst setup slack to the SRAM clock gates' enables and to the SRAM enables (`SRAM_ENABLE_ODB`, tree stage by default) |
+| `scripts/power_parts.py FOLDER` | Splits the power figure of a sign-off run's folder into the stated macro power, the macros' Liberty power and the standard cells' parts |
 | `make signoff` | Rebuilds revision A from the sources to GDS, closes it by the timing ECO (`make eco`), builds revision B from the closed layout (`make eco-b`), then runs the sign-off command, the views and the own checks of both revisions side by side, each with its log in `build/signoff_steps`. `SIGNOFF_RECORD=--record` writes the figures of both into `runs/signoff.csv`. It takes hours and runs outside CI |
 | `make grid-trial` | Replaces the power grid of a routed database with the one that `flow/pdn.tcl` builds and runs the sign-off command's drop analysis on it, to judge a grid before a full run |
 | `make bumps` | Writes the supply bump points of the sign-off configuration from the grid's M9 straps |
@@ -87,7 +90,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking testbenches, the vector generator, own SRAM models, simulation models of the two kit cells used in the RTL |
-| `tests/` | Test inputs that the project writes (`tests/cases/`, among them the vector file that `tb/gen_vectors.py` makes) and the bad inputs that each own check was seen to fail on (`tests/faults/`). No file in it is taken from elsewhere |
+| `tests/` | Test inputs that the project writes (`tests/cases/`, among them the vector file that `tb/gen_vectors.py` makes), the SRAM clock gate testbench (`tests/sram_gate_tb.sv`) and the bad inputs that each own check was seen to fail on (`tests/faults/`). No file in it is taken from elsewhere |
 | `model/` | Python reference model |
 | `protocol/` | Murphi models of the message protocol and of the pipeline |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |

@@ -369,3 +369,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 
      - 027-sram-gate-trial.rst
+   * - 028
+     - 63e7408, ECO and sign-off on 6508ced
+     - SRAM clock gates, release 1.1: from an empty build folder to GDS, then the ECO again after its M8 guide fault; power 141.92 mW before the ECO (release 1.0: 178.17); the ECO leaves func setup at -49.6 ps on 8 endpoints
+     - -49.6 (func, after the ECO)
+     - -260.1
+     - 
+     - 0
+     - 0 router violations before the ECO
+     - 81,173 (``make check-vt``)
+     - 
+     - 028-closing-run.rst

@@ -8,17 +8,31 @@ The picture is the flow's final routing image of run 024's closed layout of revi
 
 ## Status
 
-**Revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS** in run 025 (record `runs/025-closing-run.rst`): one `make signoff NUM_CORES=12 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record` from an empty build folder of a clean checkout of commit 8cd1b0a on a new machine rebuilt both revisions to GDS, the ECO included, and all 18 of its steps passed (revision A 28 checks passed, revision B 29, the rest not applicable). It took 5 h 14 min to revision A's verdict on this machine, whose stages all ran 1.4 to 1.8 times slower than in run 023 with the same counts. Every sign-off and clock figure equals run 024's, and `--record` left `runs/signoff.csv` unchanged. **Release 1.0** is marked on this state: its figures come from commit 8cd1b0a (scripts and design; this README's commit adds only records) and run 025's `make signoff`. `signoff run signoff/sf_slice.toml --release -j 6` gave `SIGNOFF PASS sf_slice: 29 passed` and `signoff run signoff/sf_slice_eco.toml --release -j 6` gave `SIGNOFF PASS sf_slice_eco: 30 passed`, both on run 025's results, the record check included (15:29 to 16:29, side by side).
+**Release 1.0** (commit 8cd1b0a, run 025) is the signed-off state: **revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS**, and `signoff run --release` passed on both configurations. The table below gives its figures.
 
-Run 023 (`runs/023-closing-run.rst`) rebuilt both revisions from an empty build folder with one `make signoff`, and both failed only on 16 pins over the slew limit, all on one held net that the ECO's check rounds after its last pass had routed again with no timing pass after them. Commit ea6a698 runs the check rounds inside each ECO pass, before its extraction, so that the next pass judges the nets they route, and leaves out the router checker's markers of one net alone. Run 024 ran that commit's ECO on run 023's copied base and signed off both revisions; run 025 repeated it from an empty build folder. Against run 021:
+**Release 1.1 is not closed.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates), because the kit's SRAM Liberty charges every clock edge and most macros are idle in most cycles. The goal is at most 150 mW in both revisions on the same workload. Run 028 (record `runs/028-closing-run.rst`) built it from an empty build folder of a clean clone of commit 63e7408 to GDS, and its ECO and sign-off ran again on commit 6508ced after a fault of the ECO's global route. The power goal is met, but the timing ECO did not close setup:
 
-- **Setup:** +11.7 ps at SS in `func` (run 021: -11.9 ps); hold +9.9 ps at FF; every mode and corner passes.
-- **Slew, capacitance, fanout:** none over (run 021: 7 pins).
-- **Routing, DRC, LVS:** 0 router violations, no open or short, no DRC marker beyond a stock block's (run 021: 205 router rule violations, 27 DRC markers, 1 short). The route session now holds the router's patches of the held wires, and the check rounds route again the nets of the checker's markers.
+| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026) | Release 1.1 (run 028) |
+| --- | --- | --- |
+| Stated macro power | 102.00 mW | 102.00 mW |
+| Macro Liberty internal power | 53.44 mW | 18.45 mW |
+| Macro Liberty switching and leakage | 3.31 mW | 3.10 mW |
+| Clock network | 4.95 mW | 5.00 mW |
+| Registers | 5.37 mW | 5.23 mW |
+| Combinational logic | 9.10 mW | 8.14 mW |
+| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.92 mW |
 
-The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command with `--record` in run 024, and written again with the same content in run 025. `signoff/pending` is empty.
+Both columns are the routed layouts before the timing ECO, read by `signoff run signoff/sf_slice.toml --only power -D variant=base` and split by `scripts/power_parts.py`. The tag and rank macros now draw 1.014 mW of internal power each (41.7% of release 1.0's 2.431 mW, the share of cycles in which they are enabled) and the monitor macros 0.052 mW (2.1%). The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
 
-| Target | Specification | Revision A, runs 024 and 025 | Revision B, runs 024 and 025 |
+What is open in release 1.1:
+
+- **Setup.** After the ECO's five passes, mode `func` has -49.6 ps on 8 endpoints (TNS -260.1 ps), all but two from the request queue count through the issue decision into S2 of `sf_issue`. The SRAMs are clocked 25 ps later than before, because a clock gate (about 47 ps) replaced each SRAM's clock buffer (22 ps), so the repair after global routing ended at -11.1 ps instead of +3.1 ps and the ECO's later passes made the worst path worse (run 028 record). A sixth ECO pass is being tried on a copy of run 028's result.
+- **SLVT share.** 11.2% of 81,173 cells (`make check-vt`), within the 25% limit but above release 1.0's 8.3%, from the repair of the same paths.
+- **Clock.** Insertion delay 307.7 ps on `clk` at SS (release 1.0: 287.9 ps) and 283.1 ps on `ctl_clk`, within the caps of 350 and 420 ps; port registers within 45.7 ps of the mean, against 55.6 ps.
+- **Run time.** Run 028 did not run as one `make signoff` from an empty folder, because the ECO had to be started again.
+- Release 1.1 is therefore not marked, and `signoff run --release` was not run on it.
+
+| Target | Specification | Release 1.0, revision A, runs 024 and 025 | Release 1.0, revision B, runs 024 and 025 |
 | --- | --- | --- | --- |
 | Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +11.7 ps in `func` at SS: pass (sign-off) | +11.7 ps in `func` at SS, with the revision B port budgets: pass (sign-off) |
 | Hold | at SS, TT and FF in every mode | +9.9 ps at FF: pass (sign-off) | +10.0 ps at FF: pass (sign-off) |
@@ -26,7 +40,7 @@ The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command 
 | Port registers | within 55.6 ps of the mean arrival on clk | 48.6 ps at SS (`make clock-report-final`); passed by the sign-off command | 48.7 ps at SS (`make clock-report-b`) |
 | Clock slew | at most 60 ps at TT at registers' clock pins | pass, 48.3 ps (sign-off) | pass, 48.5 ps (sign-off) |
 | Slew, capacitance, fanout | 320 ps | none over (sign-off) | none over (sign-off) |
-| Static IR drop | at most 3% per rail | 1.27% at 178.2 mW (sign-off) | 1.27% at 178.2 mW (sign-off) |
+| Static IR drop | at most 3% per rail | 1.27% at 178.2 mW at SS (sign-off) | 1.27% at 178.2 mW at SS (sign-off) |
 | DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | pass: 0 router violations, no short or open, no DRC marker beyond the stock ones (sign-off); antennas not applicable, the kit has no antenna rules | pass, as revision A (sign-off) |
 | Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the frozen RTL, and the frozen table against revision A's closed layout (sign-off) |
 | Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | pass (sign-off) |
@@ -38,16 +52,14 @@ The sign-off figures in `runs/signoff.csv` are recorded by the sign-off command 
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`, on commit 694055f, whose RTL and bench are those of run 024) | the same RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) in control logic (sign-off) | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 86.7% (26 of 30), 85.0% (17 of 20) in control logic by the design's own bench, which binds at a release; 93.3% and 95% with the review bench (sign-off) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches (sign-off) | the same RTL |
 | Placed cells | about 50,000 | 79,725 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 79,725, none changed by its ECO |
 | Starting utilization | 53% at about 1.3:1 | 54.3%, core 310.82 x 238.95 um, 1.301:1 (`make check-floorplan-final`) | the same floorplan |
 
 Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 025's `make signoff` on commit 8cd1b0a, from an empty build folder; run 024 on commit ea6a698 gave the same figures on run 023's base. The own checks are those of run 025's `make signoff` steps, which gave the same figures as run 024's. The `capped_class` figure comes from `make review` as its row says.
 
-What is open:
-
-- Nothing is on the pending list of either revision. The aim of about five hours for one `make signoff` to revision A's verdict was met in run 023 (3 h 15 min) and missed in run 025 (5 h 14 min) on a slower machine.
+Release 1.0's pending lists are empty. Its sign-off took 5 h 14 min to revision A's verdict in run 025, on a slower machine than run 023's 3 h 15 min.
 
 ## Tools
 

@@ -191,7 +191,7 @@ The changes from revision A are:
 Supplies
 --------
 
-The block's supply pins are its M9 straps, VDD and VSS, 1.8 um wide, one of each rail every 6 um (VSS 3 um from VDD). They fill 60% of M9 and the M8 straps beneath fill 60% of M8, so little room is left to route over the block. The drop analysis assumes a bump for each rail every 40 um across and 50 um up (see the plan, section Power). The static IR drop limit of 3% per rail is shared between the block and the level above it, since their drops add. With ideal supplies at those bump points, the sign-off command read the block's own static drop on run 020's closed layout of revision A as 0.95% on VDD and 1.17% on VSS at 178 mW (typical corner), and the same on revision B, so the block uses about 1.2% of the 3% and leaves about 1.8% to the bumps and the grid above it. The SRAMs' power is only what their Liberty states, so these drops are estimates.
+The block's supply pins are its M9 straps, VDD and VSS, 1.8 um wide, one of each rail every 6 um (VSS 3 um from VDD). They fill 60% of M9 and the M8 straps beneath fill 60% of M8, so little room is left to route over the block. The drop analysis assumes a bump for each rail every 40 um across and 50 um up (see the plan, section Power). The static IR drop limit of 3% per rail is shared between the block and the level above it, since their drops add. With ideal supplies at those bump points, the sign-off command read the block's own static drop on release 1.0's closed layout (run 025) as 1.27% on the worse rail at 178.2 mW, at the SS power corner of the sign-off, on both revisions. The block therefore uses 1.27% of the 3% and leaves 1.73% to the bumps and the grid above it. The SRAMs' power is only what their Liberty states, so these drops are estimates.
 
 Hand-off views
 --------------

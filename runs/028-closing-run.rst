@@ -86,3 +86,31 @@ Release 1.0's fourth and fifth passes started from -84.8 ps and -14.3 ps and end
    chan_parity_error[2]$_SDFFE_PN0P_/D       -2.13 (VIOLATED)
 
 All but the last two run from the request queue count (``u_req_in.queue_count``) through the issue decision to the S2 registers of ``sf_issue``. The worst path is launched 61 ps later than it is captured (268.0 ps against 207.2 ps of clock), because the request queue sits at the west pins behind two repeaters of the root, and it passes ``clone8`` (BUFx4), a buffer that pass 5 cloned, which drives its long wire in 184.1 ps. Each pass repairs its newly routed nets on estimates without parasitics, so a clone on a long route is judged too fast, and the next extraction finds it. The gate enables themselves keep +65.0 ps, and ``ce_in`` +73.7 ps.
+
+Sign-off
+--------
+
+Revision A's sign-off ran from 01:34 to about 02:25, and revision B's (after ``make eco-b``, 870 s, 0 cells changed) beside it:
+
+::
+
+   SIGNOFF FAIL sf_slice (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL sf_slice_eco (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The failures of revision A, which revision B inherits:
+
+* **slack:** setup -49.6 ps in ``func`` at SS, 8 of 24,686 endpoints, -260.1 ps in all, the paths listed above. Hold +9.0 ps.
+* **routing, drc, lvs:** one short at about (197.0, 135.8) um, where net ``net21199`` touches VDD and ``net22456`` on M4 and ``_063967_`` on M6, with two bends of M4 that the deck bars. It comes from an ECO route session.
+* **electrical:** 5 pins over the 320 ps slew at SS, the ``SE`` pins of tracker clock gates on the ``scan_en`` tree (worst 332.1 ps), and ``clone34041/A`` at FF (320.9 ps).
+* **clocks:** 64.7 ps of clock slew at TT at 2 register clock pins (``u_issue.s3_line[19]``), over the 60 ps limit.
+
+Passed among the rest: power, with ``power_mw=142.02`` after the ECO (goal at most 150 mW), IR drop, bench (the rates 2 and 6.574 cycles and latency 5 cycles), gate-level simulation, equivalence, RTL comparison, coverage, crossings, corners and placement. All 17 own steps of ``make signoff`` other than the two sign-off runs passed: ``make check-vt`` read 9,098 of 81,173 cells SLVT (11.2%), ``make clock-report-final`` 307.7 ps on ``clk`` and 283.1 ps on ``ctl_clk`` at SS with port registers within 45.7 ps, ``make eco-share`` 0 cells changed by revision B, and ``make sram-gate``, ``make scan-shift`` and ``make xcheck`` passed. ``--record`` wrote nothing, since the runs failed.
+
+Figures: synth_cells=72300, die_area_um2=76726 (unchanged), cell_area_um2=11516 (release 1.0: 11341), wire_length_um=1.2871e+06.
+
+A sixth flow pass of the ECO was tried on a copy of this result (``make eco-pass ECO_MODE=flow ECO_PASS=6_flow`` at 4 threads in a second build folder, 01:39 to 02:27). It made func setup worse, -92.5 ps by ``SF_MODE=func make sram-enable-slack`` on its extraction, so more passes of the same ECO do not converge, and it was not signed off.
+
+What to change
+--------------
+
+The SRAM clock gates cost S2 about 25 ps and the ECO could not win it back. Two changes follow from the paths: clock each SRAM gate from the trunk level above its tap, so that the SRAMs keep release 1.0's arrival and the gate enables (+65 ps) give up the margin instead, and keep the ECO's flow mode from timing ``scan_en`` into the clock gates at the core clock, which only shift times in sign-off and whose repair failed in every pass.

@@ -20,13 +20,16 @@ The picture is the flow's final routing image of run 024's closed layout of revi
 | Clock network | 4.95 mW | 5.00 mW |
 | Registers | 5.37 mW | 5.23 mW |
 | Combinational logic | 9.10 mW | 8.14 mW |
-| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.92 mW |
+| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.92 mW (after the ECO: 142.02 mW) |
 
 Both columns are the routed layouts before the timing ECO, read by `signoff run signoff/sf_slice.toml --only power -D variant=base` and split by `scripts/power_parts.py`. The tag and rank macros now draw 1.014 mW of internal power each (41.7% of release 1.0's 2.431 mW, the share of cycles in which they are enabled) and the monitor macros 0.052 mW (2.1%). The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
 
 What is open in release 1.1:
 
-- **Setup.** After the ECO's five passes, mode `func` has -49.6 ps on 8 endpoints (TNS -260.1 ps), all but two from the request queue count through the issue decision into S2 of `sf_issue`. The SRAMs are clocked 25 ps later than before, because a clock gate (about 47 ps) replaced each SRAM's clock buffer (22 ps), so the repair after global routing ended at -11.1 ps instead of +3.1 ps and the ECO's later passes made the worst path worse (run 028 record). A sixth ECO pass is being tried on a copy of run 028's result.
+- **Sign-off.** Run 028 gave `SIGNOFF FAIL sf_slice: 22 passed; failed: routing, drc, lvs, slack, clocks, electrical` and `SIGNOFF FAIL sf_slice_eco: 23 passed` with the same six failures. Power passed at 142.02 mW after the ECO.
+- **Setup.** -49.6 ps in `func` at SS on 8 endpoints (-260.1 ps in all), all but two from the request queue count through the issue decision into S2 of `sf_issue`. The SRAMs are clocked 25 ps later than before, because a clock gate (about 47 ps) replaced each SRAM's clock buffer (22 ps), so the repair after global routing ended at -11.1 ps instead of +3.1 ps, and the ECO's later passes made the worst path worse. A sixth pass on a copy gave -92.5 ps.
+- **Routing, DRC, LVS.** One short from an ECO route session at about (197.0, 135.8) um.
+- **Slew.** 5 `SE` pins of tracker clock gates on the `scan_en` tree at up to 332.1 ps (limit 320 ps), and 64.7 ps of clock slew at 2 register clock pins (limit 60 ps).
 - **SLVT share.** 11.2% of 81,173 cells (`make check-vt`), within the 25% limit but above release 1.0's 8.3%, from the repair of the same paths.
 - **Clock.** Insertion delay 307.7 ps on `clk` at SS (release 1.0: 287.9 ps) and 283.1 ps on `ctl_clk`, within the caps of 350 and 420 ps; port registers within 45.7 ps of the mean, against 55.6 ps.
 - **Run time.** Run 028 did not run as one `make signoff` from an empty folder, because the ECO had to be started again.

@@ -241,9 +241,11 @@ The budget at SS follows from about 30 ps for each driver with its load and abou
 
 ``ctl_clk`` is built the same way below the mux: one BUFx16f at the centre of the control registers feeds taps of eight loads each, which feed the leaf buffers and the clones of the clock gates. In run 020 that driver fed its 19 leaves over 38 x 110 um itself, with a 139 ps slew at their inputs at TT. The divider's inverted output also feeds the control logic as data, so those loads get an inverter of their own and the clock inverter drives only the mux.
 
-The SRAMs are clocked from taps through their clock gates, at about the registers' arrival. Their address, data and enable inputs are formed in S1 and S4, and their read data goes to S2 registers, so an earlier SRAM clock would take time from the S1 paths and give it to S2.
+The SRAMs are clocked from the trunk drivers above the taps through their clock gates, at about release 1.0's arrival (see SRAM clock gates). Their address, data and enable inputs are formed in S1 and S4, and their read data goes to S2 registers, so an earlier SRAM clock would take time from the S1 paths and give it to S2.
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both are held at 1, and ``clk`` runs at 10 ns. Mode ``capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0 with ``clk`` at 10 ns. The clock mux then passes ``clk`` to the control registers, which are clocked without the divider's delay, so the hold of the functional paths between the two domains is checked and repaired in this mode as well.
+
+The flow itself runs one mode of its own, ``func`` with ``scan_en`` free, so that the shift paths into the scan inputs get hold repair. There ``scan_en`` has no setup budget at the core clock (an input delay of 0): sign-off times its setup only in ``shift``, at 40% of the 10 ns test clock. With the 444 ps of the other south inputs, its tree into the clock gates' ``SE`` pins was the worst setup of run 028's timing ECO, whose repair of it failed in every pass.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each passes a two-register synchronizer on ``clk`` (``sf_reset_sync``) for its assertion as well as its release. Every other register has a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset, and a reset asserted asynchronously would reach those resets at any point of a running domain's cycle, resetting some registers and not others. The synchronized ``ctl_rst_n`` only stops the divider, which finishes the ``ctl_clk`` cycle in progress, so ``ctl_clk`` has no short pulse. A release register on ``clk`` then holds the control registers in reset on the first two ``ctl_clk`` edges after the restart. It changes only on ``clk`` edges that are not ``ctl_clk`` edges, so every control register sees the same value. The AXI4-Lite ready and valid outputs are held low from the stop until one ``ctl_clk`` edge after the release, and ``req_ready`` and ``ack_ready`` are gated by the synchronized core reset. The synchronizers stay off the scan chains. In test mode their outputs are bypassed from the ports.
 
@@ -267,9 +269,9 @@ Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``c
      - the first 64 cycles of the walk, the S4 write of class k, or an allocating lookup of class k issuing to a sampled set
      - ``sf_monitor``, from the same issue decision
 
-The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. That pin takes the clock at the tap's output, where the SRAM's clock buffer took it before. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f, so every SRAM is clocked about 25 ps later than in release 1.0. The enable's required time moves from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 27 ps. At the end of the tree stage, with placement estimates (``make sram-enable-slack``), release 1.0's worst ``ce_in`` slack was +47.2 ps and this design's worst gate enable slack is +36.8 ps. The enable is timed as an ordinary setup check of the gate at SS in every mode.
+The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f that drove the SRAM's clock pin in release 1.0. In run 027 and run 028 the gate's ``CLK`` pin took the clock at the tap's output, where the BUFx12f took it before, so every SRAM was clocked about 25 ps later than in release 1.0. The enable's required time then moved from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 27 ps: at the end of the tree stage, with placement estimates (``make sram-enable-slack``), release 1.0's worst ``ce_in`` slack was +47.2 ps and run 027's worst gate enable slack +36.8 ps. But the later SRAM clock cost the paths around the SRAMs as much: run 028's hold repair at global route started at -23.0 ps on the SRAM write data (release 1.0: -7.7 ps), its setup repair ended at -11.1 ps (release 1.0: +3.1 ps), and its timing ECO did not close. The gate's ``CLK`` pin therefore takes the clock one level higher, at the output of the trunk driver that feeds the tap. That skips the tap's delay, about the 25 ps that the gate adds, so the SRAMs are clocked about as in release 1.0, and the gate enable, which had slack to spare, takes the earlier edge instead. The enable is timed as an ordinary setup check of the gate at SS in every mode.
 
-At the tree stage (``flow/clock_tree.tcl``) the gate takes the place of the BUFx12f that used to drive each SRAM clock pin. It is sized to ICGx4 (SLVT), placed beside the pin and fed from a tap, so every SRAM keeps the same number of drivers as every register.
+At the tree stage (``flow/clock_tree.tcl``) the gate takes the place of the BUFx12f that used to drive each SRAM clock pin. It is sized to ICGx4 (SLVT) and placed beside the pin. It joins the grouping of the taps as a leaf, so that it falls into the tap of its neighbourhood, and once the trunk is built it moves to the input net of that tap.
 
 The test enable is ``scan_en``, as for the other gates. In ``shift`` the gate is open and the macros are clocked on every shift edge, as without the gate, and their contents and read data are not observed. In ``capture`` the gate follows ``ce``, which, like ``ce_in`` before, reaches only the gates and the macros, so the last terms of the enables are not observed by scan.
 

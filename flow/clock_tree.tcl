@@ -1,11 +1,11 @@
 # Clock trees
 
 # Every clock net is built here, level by level from the sinks up, so that
-# gated and ungated registers and the SRAMs pass through the same number of
-# drivers. Loads are grouped by recursive bisection, and each driver is placed
-# at the centre of its loads. The sizes of the levels and the cells are derived
-# in the plan. Runs after the SRAM clock pins and the divider are taken off
-# the port net.
+# gated and ungated registers pass through the same number of drivers. The
+# SRAM clock gates, slower than a leaf, skip the tap level. Loads are grouped
+# by recursive bisection, and each driver is placed at the centre of its
+# loads. The sizes of the levels and the cells are derived in the plan. Runs
+# after the SRAM clock pins and the divider are taken off the port net.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -221,9 +221,11 @@ set leaves [sf_leaf_buffers $registers $leaf_sinks $leaf_span [sf_master $leaf_c
 lappend leaves {*}[sf_gate_clones $gates $gate_sinks $gate_span [sf_master $gate_cell] sf_clock_gate]
 
 # SRAM clock gates beside their pins
-# A gate's delay with the SRAM's 25 fF pin is close to a register gate's
-# with its 16 registers, so the SRAMs keep about the registers' arrival.
+# Each gate first joins the taps' grouping as a leaf, so that it falls into
+# the tap of its neighbourhood; once the trunk is built it moves up to the
+# driver of that tap (see below).
 set sram_gate_cell ICGx4_ASAP7_75t_SL
+set sram_gates {}
 foreach entry $::sf_sram_gates {
     lassign $entry gate pin
     lassign [sf_iterm_location $pin] x y
@@ -231,6 +233,7 @@ foreach entry $::sf_sram_gates {
     $gate setLocation [expr {int($x)}] [expr {int($y)}]
     $gate setPlacementStatus PLACED
     lappend leaves [list $x $y [$gate findITerm CLK]]
+    lappend sram_gates $gate
 }
 puts "sf: clock tree: [llength $::sf_sram_gates] SRAM clock gates"
 set ::sf_sram_gates {}
@@ -265,6 +268,47 @@ while {[llength $level] > 8} {
     set level [sf_level $level 4 0 [sf_master $trunk_cell] "sf_clock_trunk${depth}"]
     incr depth
 }
+
+# SRAM clock gates one level up
+# The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS,
+# against 22 ps for the BUFx12f that clocked each SRAM in release 1.0. Fed
+# from a tap, the gates clocked every SRAM about 25 ps late (run 028): hold
+# into the SRAM inputs and the paths out of them lost that much. Fed from the
+# trunk driver above their tap, they skip the tap's delay, so the SRAMs are
+# clocked about as in release 1.0, and the gate enables, with slack to spare,
+# take the earlier edge instead.
+if {$depth == 0} {
+    error "clock_tree: no trunk level above the taps to feed the SRAM clock gates"
+}
+set moved 0
+foreach gate $sram_gates {
+    set clock_input [$gate findITerm CLK]
+    set tap_net [$clock_input getNet]
+    set tap ""
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tap [$iterm getInst]
+        }
+    }
+    if {$tap eq "" || ![string match sf_clock_tap_* [$tap getName]]} {
+        error "clock_tree: SRAM clock gate [$gate getName] is not fed by a tap"
+    }
+    set trunk_net [[$tap findITerm A] getNet]
+    if {$trunk_net eq "NULL"} {
+        error "clock_tree: tap [$tap getName] has no input net"
+    }
+    $clock_input disconnect
+    $clock_input connect $trunk_net
+    incr moved
+    if {[llength [$tap_net getITerms]] == 1} {
+        set tap_name [$tap getName]
+        [$tap findITerm A] disconnect
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        puts "sf: clock tree: $tap_name removed, it has no loads left"
+    }
+}
+puts "sf: clock tree: $moved SRAM clock gates fed from the trunk level above their taps"
 
 # Root at the port
 # The root buffer sits at the clock pin, so that the port's own driver sees

@@ -212,10 +212,10 @@ Every sink of ``clk`` passes the same number of drivers:
      - centre of the loads' bounding box
    * - Leaf
      - ICGx4 (SLVT) for gated registers and for an SRAM, BUFx6f for ungated registers
-     - 16 gated registers spanning at most 45 um, 24 ungated spanning at most 60 um, one SRAM clock pin
+     - 16 gated registers spanning at most 45 um, 24 ungated spanning at most 50 um, one SRAM clock pin; an SRAM's gate is fed from the trunk level above the taps
      - centroid of the registers, or beside the SRAM's clock pin
 
-Loads are grouped at each level by recursive bisection across the longer side of their bounding box. A group whose loads span more than its level's limit (width plus height) is cut in two again until it fits. The spans keep the registers' clock slew under the 60 ps at TT that sign-off allows: on run 020's routed layout, whose groups were cut by count alone, a gate whose 16 registers spanned 46 x 46 um gave them 177 ps, and 91 register clock pins were over (``scripts/clock_spans.tcl`` lists each driver's span against the slew at its loads). Each clock gate of the RTL is cloned once for every group of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
+Loads are grouped at each level by recursive bisection across the longer side of their bounding box. A group whose loads span more than its level's limit (width plus height) is cut in two again until it fits. The spans keep the registers' clock slew under the 60 ps at TT that sign-off allows: on run 020's routed layout, whose groups were cut by count alone, a gate whose 16 registers spanned 46 x 46 um gave them 177 ps, and 91 register clock pins were over (``scripts/clock_spans.tcl`` lists each driver's span against the slew at its loads). Ungated leaves spanned up to 60 um until run 028, where a leaf whose 12 registers spanned 54 um, two of them 40 um from the rest, was legalized 14 um off the centre of their box and gave the two far registers 64.7 ps at TT. Each clock gate of the RTL is cloned once for every group of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
 
 The budget at SS follows from about 30 ps for each driver with its load and about 15 ps for each 100 um of wire on M5 to M7 (14.6 ohm and 0.165 fF per um). The farthest regions lie about 330 um of wire from the pin.
 

@@ -207,12 +207,15 @@ set ctl_mux [$block findInst u_clock_reset.u_ctl_clk_mux]
 # 48 ps and the 40 wider than 55 um up to 177 ps; leaf buffers spanning at
 # most 60 um gave at most 47 ps and the five wider ones 74 to 98 ps; taps
 # spanning at most 80 um gave their loads at most 44 ps and the ten wider
-# ones up to 97 ps.
+# ones up to 97 ps. In run 028 a leaf buffer whose 12 registers spanned 54 um,
+# ten of them at one end and two 40 um away, was legalized 14 um off the
+# centre of their box, and the two far registers saw 64.7 ps at TT. Leaf
+# buffers therefore span at most 50 um.
 set leaf_cell BUFx6f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_sinks 24
 set gate_sinks 16
-set leaf_span 60
+set leaf_span 50
 set gate_span 45
 set tap_span 80
 lassign [sf_clock_loads $port_net [list $ctl_mux]] registers gates

@@ -161,11 +161,11 @@ if {$test_clocking} {
     set_input_delay {*}$core_clock -min 0 $south_inputs
 
     # In the flow's mode scan_en is free, so that shift paths get hold
-    # repair, but its setup at the core clock is no sign-off check: func
-    # holds it low, and shift gives it 40% of the 10 ns test clock. With the
-    # budget of the other south inputs, the scan enable tree into the clock
-    # gates' SE pins was the worst setup of run 028's timing ECO, whose repair
-    # of it failed pass after pass. The flow gives it no setup budget.
+    # repair, but its setup at the core clock is no sign-off check: every
+    # sign-off mode holds it constant. With the budget of the other south
+    # inputs, the scan enable tree into the clock gates' SE pins was the worst
+    # setup of run 028's timing ECO, whose repair of it failed pass after
+    # pass. The flow gives it no setup budget.
     if {$mode eq "flow"} {
         set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
     }

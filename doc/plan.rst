@@ -185,7 +185,7 @@ Clock trees
 
 Both trees are built by the flow's own script at the tree stage (``flow/clock_tree.tcl``), and the tree builder is not run. The builder's trees missed the clk cap by 120 ps or more (runs 010 and 012), because it put the 48 core clock gates on a tree of their own up to seven buffers deep, let each gate drive about 256 registers through three more levels, and then delayed the ungated registers to match.
 
-Every sink of ``clk`` passes the same number of drivers:
+Every register of ``clk`` passes the same number of drivers, and each SRAM one fewer, because its clock gate is fed from the trunk level above the taps:
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ Every sink of ``clk`` passes the same number of drivers:
      - along the route from the root up, then across, to each regional driver; every route has as many as the longest needs at one per 110 um
    * - Trunk levels
      - BUFx16f
-     - 4
+     - 4, and at the level above the taps the SRAM clock gates of those taps' neighbourhood
      - centre of the loads' bounding box
    * - Tap
      - BUFx12f
@@ -215,7 +215,7 @@ Every sink of ``clk`` passes the same number of drivers:
      - 16 gated registers spanning at most 45 um, 24 ungated spanning at most 50 um, one SRAM clock pin; an SRAM's gate is fed from the trunk level above the taps
      - centroid of the registers, or beside the SRAM's clock pin
 
-Loads are grouped at each level by recursive bisection across the longer side of their bounding box. A group whose loads span more than its level's limit (width plus height) is cut in two again until it fits. The spans keep the registers' clock slew under the 60 ps at TT that sign-off allows: on run 020's routed layout, whose groups were cut by count alone, a gate whose 16 registers spanned 46 x 46 um gave them 177 ps, and 91 register clock pins were over (``scripts/clock_spans.tcl`` lists each driver's span against the slew at its loads). Ungated leaves spanned up to 60 um until run 028, where a leaf whose 12 registers spanned 54 um, two of them 40 um from the rest, was legalized 14 um off the centre of their box and gave the two far registers 64.7 ps at TT. Each clock gate of the RTL is cloned once for every group of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
+Loads are grouped at each level by recursive bisection across the longer side of their bounding box. A group whose loads span more than its level's limit (width plus height) is cut in two again until it fits. The spans keep the registers' clock slew under the 60 ps at TT that sign-off allows: on run 020's routed layout, whose groups were cut by count alone, a gate whose 16 registers spanned 46 x 46 um gave them 177 ps, and 91 register clock pins were over (``scripts/clock_spans.tcl`` lists each driver's span against the slew at its loads). Ungated leaves spanned up to 60 um until run 028, where a leaf whose 12 registers spanned 54 um, two of them 40 um from the rest, stood at their centroid, 14 um from the centre of their box, and gave the two far registers 64.7 ps at TT. Each clock gate of the RTL is cloned once for every group of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
 
 The budget at SS follows from about 30 ps for each driver with its load and about 15 ps for each 100 um of wire on M5 to M7 (14.6 ohm and 0.165 fF per um). The farthest regions lie about 330 um of wire from the pin.
 
@@ -245,7 +245,7 @@ The SRAMs are clocked from the trunk drivers above the taps through their clock 
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both are held at 1, and ``clk`` runs at 10 ns. Mode ``capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0 with ``clk`` at 10 ns. The clock mux then passes ``clk`` to the control registers, which are clocked without the divider's delay, so the hold of the functional paths between the two domains is checked and repaired in this mode as well.
 
-The flow itself runs one mode of its own, ``func`` with ``scan_en`` free, so that the shift paths into the scan inputs get hold repair. There ``scan_en`` has no setup budget at the core clock (an input delay of 0): sign-off times its setup only in ``shift``, at 40% of the 10 ns test clock. With the 444 ps of the other south inputs, its tree into the clock gates' ``SE`` pins was the worst setup of run 028's timing ECO, whose repair of it failed in every pass.
+The flow itself runs one mode of its own, ``func`` with ``scan_en`` free, so that the shift paths into the scan inputs get hold repair. There ``scan_en`` has no setup budget at the core clock (an input delay of 0). Sign-off holds ``scan_en`` constant in every mode (0 in ``func`` and ``capture``, 1 in ``shift``), so no sign-off mode times a path from it, and the tester must give its edges between the last shift edge and the capture edge the time that the 10 ns test clock allows. With the 444 ps of the other south inputs, its tree into the clock gates' ``SE`` pins was the worst setup of run 028's timing ECO, whose repair of it failed in every pass. Its slew is still repaired in the flow, with the 20% margin of every net.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each passes a two-register synchronizer on ``clk`` (``sf_reset_sync``) for its assertion as well as its release. Every other register has a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset, and a reset asserted asynchronously would reach those resets at any point of a running domain's cycle, resetting some registers and not others. The synchronized ``ctl_rst_n`` only stops the divider, which finishes the ``ctl_clk`` cycle in progress, so ``ctl_clk`` has no short pulse. A release register on ``clk`` then holds the control registers in reset on the first two ``ctl_clk`` edges after the restart. It changes only on ``clk`` edges that are not ``ctl_clk`` edges, so every control register sees the same value. The AXI4-Lite ready and valid outputs are held low from the stop until one ``ctl_clk`` edge after the release, and ``req_ready`` and ``ack_ready`` are gated by the synchronized core reset. The synchronizers stay off the scan chains. In test mode their outputs are bypassed from the ports.
 
@@ -254,7 +254,7 @@ Clock gates (ICGx1 in the RTL, cloned and sized to ICGx4 at the tree stage, with
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``ce``, and the macro's ``ce_in`` still takes the same signal. The macro is then clocked only in the cycles in which it reads or writes. The nine macros of a bank (eight tag macros and the rank macro) share ``mem_ce[b]``, but they span the whole row, so one gate per macro keeps every gate beside its clock pin and the tree's depth unchanged.
+Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``ce``, and the macro's ``ce_in`` still takes the same signal. The macro is then clocked only in the cycles in which it reads or writes. The nine macros of a bank (eight tag macros and the rank macro) share ``mem_ce[b]``, but they span the whole row, so one gate per macro keeps every gate beside its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ Each SRAM wrapper has one clock gate, whose enable is the macro's own enable ``c
      - the first 64 cycles of the walk, the S4 write of class k, or an allocating lookup of class k issuing to a sampled set
      - ``sf_monitor``, from the same issue decision
 
-The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f that drove the SRAM's clock pin in release 1.0. In run 027 and run 028 the gate's ``CLK`` pin took the clock at the tap's output, where the BUFx12f took it before, so every SRAM was clocked about 25 ps later than in release 1.0. The enable's required time then moved from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 27 ps: at the end of the tree stage, with placement estimates (``make sram-enable-slack``), release 1.0's worst ``ce_in`` slack was +47.2 ps and run 027's worst gate enable slack +36.8 ps. But the later SRAM clock cost the paths around the SRAMs as much: run 028's hold repair at global route started at -23.0 ps on the SRAM write data (release 1.0: -7.7 ps), its setup repair ended at -11.1 ps (release 1.0: +3.1 ps), and its timing ECO did not close. The gate's ``CLK`` pin therefore takes the clock one level higher, at the output of the trunk driver that feeds the tap. That skips the tap's delay, about the 25 ps that the gate adds, so the SRAMs are clocked about as in release 1.0, and the gate enable, which had slack to spare, takes the earlier edge instead. The enable is timed as an ordinary setup check of the gate at SS in every mode.
+The enable is formed in the cycle before the edge that it opens, which is the edge on which the macro samples ``ce_in``: the edge that ends S1 for a read, the edge that ends S4 for a write. The gate's latch follows the enable while ``clk`` is low, so the enable must meet the gate's setup to the rising edge at its ``CLK`` pin. The gate's rising delay with the SRAM's 25 fF pin is about 47 ps at SS, against 22 ps for the BUFx12f that drove the SRAM's clock pin in release 1.0. In run 027 and run 028 the gate's ``CLK`` pin took the clock at the tap's output, where the BUFx12f took it before, so every SRAM was clocked about 25 ps later than in release 1.0. The enable's required time then moved from the tap's output plus 22 ps less the macro's 50 ps setup to the tap's output less the gate's 45 ps setup, a loss of about 17 ps: at the end of the tree stage, with placement estimates (``make sram-enable-slack``), release 1.0's worst ``ce_in`` slack was +47.2 ps and run 027's worst gate enable slack +36.8 ps. But the later SRAM clock cost the paths around the SRAMs as much: run 028's hold repair at global route started at -23.0 ps on the SRAM write data (release 1.0: -7.7 ps), its setup repair ended at -11.1 ps (release 1.0: +3.1 ps), and its timing ECO did not close. The gate's ``CLK`` pin therefore takes the clock one level higher, at the output of the trunk driver that feeds the tap. That skips the tap's delay (26.9 ps for ``sf_clock_tap_29`` at SS on the trial of this change, with placement estimates), about the 25 ps that the gate adds, so the SRAMs are clocked about as in release 1.0. The gate enable takes the earlier edge instead. Its required time is the trunk driver's output, plus the wire to the gate, less the gate's 45 ps setup, which is the tap's delay plus about 17 ps earlier than release 1.0's ``ce_in`` required time. Paths into the SRAM inputs lose nothing against release 1.0. The enable is timed as an ordinary setup check of the gate at SS in every mode.
 
 At the tree stage (``flow/clock_tree.tcl``) the gate takes the place of the BUFx12f that used to drive each SRAM clock pin. It is sized to ICGx4 (SLVT) and placed beside the pin. It joins the grouping of the taps as a leaf, so that it falls into the tap of its neighbourhood, and once the trunk is built it moves to the input net of that tap.
 
@@ -305,7 +305,7 @@ Utilization here is standard-cell plus macro area over core area, as the sign-of
 Timing budget
 -------------
 
-At SS the macro clock-to-output is 218 ps, plus 10% derate for a view that is typical only, so S2 has about 800 ps for the channel compare and capture. S3 is the longest stage. Counted gate by gate at SS in LVT, a class count, quota compare, masked search and rank update in one cycle come to about 1,300 ps of logic plus up to 150 ps of wire, against about 945 ps. With the class counts and pairwise order moved to S2 and the rank update to S4, S3 keeps the class sums, four quota compares, the group masks and a search over the precomputed order. S1 carries the 32-entry 36-bit address match and the read address fan-out to ten macros, with 50 ps of macro setup. The macros' enables end at their clock gates, with 45 ps of setup at the gate's clock pin, which takes the clock about 47 ps before the macro. The gate delay clocks the macros about 25 ps later than the 22 ps buffer of release 1.0 did, so S2 has about 775 ps instead of 800 ps, and the macros' 50 ps input hold needs about 25 ps more of hold delay.
+At SS the macro clock-to-output is 218 ps, plus 10% derate for a view that is typical only, so S2 has about 800 ps for the channel compare and capture. S3 is the longest stage. Counted gate by gate at SS in LVT, a class count, quota compare, masked search and rank update in one cycle come to about 1,300 ps of logic plus up to 150 ps of wire, against about 945 ps. With the class counts and pairwise order moved to S2 and the rank update to S4, S3 keeps the class sums, four quota compares, the group masks and a search over the precomputed order. S1 carries the 32-entry 36-bit address match and the read address fan-out to ten macros, with 50 ps of macro setup. The macros' enables end at their clock gates, with 45 ps of setup at the gate's clock pin, which takes the clock about 47 ps before the macro. Fed from the trunk level above the taps, the gate clocks the macros at about release 1.0's arrival, so S2 keeps about 800 ps and the macros' 50 ps input hold needs no more hold delay than before, while the enables end about a tap's delay plus 17 ps earlier than release 1.0's ``ce_in``.
 
 The port budgets leave, after the 33 ps setup uncertainty, 678 ps for request inputs into the P0 registers in revision A and 578 ps in revision B, and 678 ps and 528 ps for responses out of their registers. The base is closed with revision B's west-edge budgets as flow margins, so the ECO need not touch the west edge. ``req_stop`` leaves its flop with 678 ps in both revisions.
 

@@ -208,9 +208,9 @@ set ctl_mux [$block findInst u_clock_reset.u_ctl_clk_mux]
 # most 60 um gave at most 47 ps and the five wider ones 74 to 98 ps; taps
 # spanning at most 80 um gave their loads at most 44 ps and the ten wider
 # ones up to 97 ps. In run 028 a leaf buffer whose 12 registers spanned 54 um,
-# ten of them at one end and two 40 um away, was legalized 14 um off the
-# centre of their box, and the two far registers saw 64.7 ps at TT. Leaf
-# buffers therefore span at most 50 um.
+# ten of them at one end and two 40 um away, stood at their centroid, 14 um
+# from the centre of their box, and the two far registers saw 64.7 ps at TT.
+# Leaf buffers therefore span at most 50 um.
 set leaf_cell BUFx6f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set leaf_sinks 24
@@ -259,7 +259,7 @@ proc sf_level {loads size span master prefix} {
 }
 
 # Taps and trunk levels up to a few regional drivers
-# With the spans, 99 taps make 25 drivers and then 7: the limit is 8 regional
+# With the spans, 110 taps make 28 drivers and then 7: the limit is 8 regional
 # drivers, so that the tree keeps run 020's two trunk levels (74 taps, 19 and
 # 5 drivers) rather than gaining a third, which would add a stage to the
 # insertion delay.

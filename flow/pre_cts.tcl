@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layers {M5 M6 M7}
 
 # Take the SRAM clock gates off the tree
-# Each SRAM's clock gate becomes a leaf of its own below a tap of the core
-# clock tree, beside the SRAM's clock pin.
+# Each SRAM's clock gate is placed beside the SRAM's clock pin and fed from
+# the core clock's trunk level above the taps.
 set ::sf_sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow.
+The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032.
 
 .. list-table::
    :header-rows: 1
@@ -263,4 +263,49 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
      - The monitor's enable covers only the first 64 cycles of the walk and only allocating lookups. The macro power rests on a typical-only view.
      - low
      - The enable table and section Power say so.
+     - None needed
+   * - 45
+     - Feeding the SRAM gates from the trunk does not reach the paths that failed run 028. None of them runs out of an SRAM. Six start at ``u_req_in.queue_count[1]`` and end in S2 of ``sf_issue``, launched 61 ps later than captured, and the ECO's clones on long routes were judged without parasitics.
+     - high
+     - The SRAM move fixes what it was meant to fix, the SRAM side: hold repair at global route no longer starts on the SRAM write data. The S2 paths are left to the timing ECO, whose flow-mode passes no longer spend their repair on the ``scan_en`` tree (row 47).
+     - Run 030 (tree stage and global route on run 028's placement): setup repair ends at -11.3 ps on ``u_issue.s2_entry[0]``, as in run 028. Closing run 032: the ECO starts at -60.4 ps in ``func`` on 621 endpoints behind the issue decision's long nets, and its first pass leaves -62.0 ps. Open
+   * - 46
+     - The ``scan_en`` tree failed sign-off's slew limit at 5 ``SE`` pins in run 028 (up to 332.1 ps against 320 ps), and neither change repairs the tree itself.
+     - high
+     - The flow repairs the slew of every net with a 20% margin. On run 028's routed layout before the ECO (its own extraction, ``func`` at SS) no ``SE`` pin was over 320 ps, and after the ECO, whose passes chased the setup of that tree, the same 5 pins were. With no setup budget on ``scan_en`` in the flow's mode, the ECO no longer repairs that tree for timing.
+     - Closing run 032 before its ECO (``func`` at SS on the flow's extraction): 2 ``SE`` pins over 320 ps, up to 358.1 ps at the gate of ``u_tracker.g_entry[16]``, so the flow itself leaves the tree over the limit. Open, as the finding says
+   * - 47
+     - Sign-off holds ``scan_en`` constant in every mode, so it times no path from it. The plan and the constraint comment said that shift times its setup at 40% of the test clock.
+     - medium
+     - The plan and the comment say that no sign-off mode times ``scan_en``. Its edges between the last shift edge and the capture edge get the time that the 10 ns test clock gives, as in release 1.0. Timing them in a mode of their own is not done.
+     - None. Listed as open
+   * - 48
+     - At the tree stage the gate enable loses the tap's delay as well as the 17 ps against release 1.0's ``ce_in``, which leaves little of run 027's +36.8 ps.
+     - medium
+     - The plan gives the enable's required time from the trunk driver's output. The enables are data paths that the flow repairs.
+     - ``make sram-enable-slack``: +34.0 ps at the tree stage of run 030; +101.2 ps on run 032's routed layout before the ECO, ``ce_in`` +134.9 ps (``func``)
+   * - 49
+     - Setup into the SRAM inputs loses the tap's delay against run 028. Its worst, ``u_monitor.g_class[3].u_sram_mon.u_ram/wd_in[28]``, had +13.0 ps.
+     - medium
+     - None beyond repair. Against release 1.0 those paths lose nothing, since the SRAMs are clocked at about its arrival.
+     - Not settled: run 032 has no sign-off. Its worst paths before the ECO do not end at an SRAM pin
+   * - 50
+     - The move puts the SRAM gates on trunk nets with no bound on their number or wire, and a trunk driver stays where it was placed for its taps.
+     - medium
+     - The plan's table gives the trunk level its SRAM gates. One tap lost all its loads to the move and was removed in runs 030 and 032.
+     - Not run: run 032's ECO did not finish, so ``make clock-report-final`` and sign-off's clock checks did not run. Its latest register clock arrival on the flow's extraction, with the 5% late derate, is 316.2 ps at SS (run 028 read the same way: 303.9 ps), within the 350 ps cap
+   * - 51
+     - A leaf buffer stands at the centroid of its registers, so a 50 um group with two far registers still puts them about 40 um from their driver.
+     - medium
+     - Not changed in this release. In run 032's tree the farthest register of a leaf buffer with 24 registers lies 32.9 um from it (run 028: 43.9 um).
+     - Not run, as row 50
+   * - 52
+     - The plan said that every sink passes the same number of drivers, that the tree's depth is unchanged and that the enable loses 27 ps (the plan's own figures give 17 ps, and row 39 repeats 27 ps), and its timing budget still had the SRAMs clocked 25 ps late.
+     - medium
+     - The plan's sections Clock trees, SRAM clock gates and Timing budget are corrected.
+     - None needed
+   * - 53
+     - The review table, two comments and the leaf span's commit message lag the change, and one commit joins two changes that no run separates.
+     - low
+     - Rows 45 to 53, the comments of the tree scripts, and the records of runs 030 and 031.
      - None needed

@@ -380,3 +380,47 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 81,173 (``make check-vt``)
      - 
      - 028-closing-run.rst
+   * - 029
+     - 6508ced
+     - a sixth flow pass of the timing ECO on a copy of run 028's result, at 4 threads; func setup after it -92.5 ps, so the passes do not converge
+     - -92.5 (func)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 028-closing-run.rst
+   * - 030
+     - 0656fa3
+     - SRAM gates fed from the trunk, leaves within 50 um, no ``scan_en`` setup budget in the flow's mode: tree stage and global route on run 028's placement at 4 threads
+     - +20.1 (tree stage), -11.3 (global route)
+     - -11.3 (global route, endpoint TNS)
+     - -17.7 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - 030-trunk-fed-gates-trial.rst
+   * - 031
+     - 0656fa3 with uncommitted copies of ``flow/eco.tcl``
+     - single flow passes of the timing ECO: without gate cloning on run 028's layout (its own +10.4 ps, -52.9 ps in ``func`` after routing); with placement estimates for new nets on run 032's layout, stopped by GRT-0703
+     - -52.9 (func, trial a)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 031-eco-estimate-trials.rst
+   * - 032
+     - 0656fa3
+     - release 1.1 with trunk-fed SRAM gates, from an empty build folder: GDS in 1 h 19 min; power 141.93 mW before the ECO; the ECO started at -60.4 ps and its fourth pass stopped in the router, so no sign-off
+     - -60.4 (func, before the ECO), -62.0 (after pass 1)
+     - -11,007.1 (before the ECO)
+     - +3.9 (global route)
+     - 0
+     - 0 router violations before the ECO
+     - 
+     - 
+     - 032-closing-run.rst

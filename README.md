@@ -10,30 +10,31 @@ The picture is the flow's final routing image of run 024's closed layout of revi
 
 **Release 1.0** (commit 8cd1b0a, run 025) is the signed-off state: **revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS**, and `signoff run --release` passed on both configurations. The table below gives its figures.
 
-**Release 1.1 is not closed.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates), because the kit's SRAM Liberty charges every clock edge and most macros are idle in most cycles. The goal is at most 150 mW in both revisions on the same workload. Run 028 (record `runs/028-closing-run.rst`) built it from an empty build folder of a clean clone of commit 63e7408 to GDS, and its ECO and sign-off ran again on commit 6508ced after a fault of the ECO's global route. The power goal is met, but the timing ECO did not close setup:
+**Release 1.1 is not closed.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates), because the kit's SRAM Liberty charges every clock edge and most macros are idle in most cycles. The goal is at most 150 mW in both revisions on the same workload. The power goal is met on every routed layout so far, but no layout of release 1.1 has closed setup, so none has been signed off.
 
-| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026) | Release 1.1 (run 028) |
-| --- | --- | --- |
-| Stated macro power | 102.00 mW | 102.00 mW |
-| Macro Liberty internal power | 53.44 mW | 18.45 mW |
-| Macro Liberty switching and leakage | 3.31 mW | 3.10 mW |
-| Clock network | 4.95 mW | 5.00 mW |
-| Registers | 5.37 mW | 5.23 mW |
-| Combinational logic | 9.10 mW | 8.14 mW |
-| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.92 mW (after the ECO: 142.02 mW) |
+| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026) | Release 1.1 (run 028) | Release 1.1 (run 032) |
+| --- | --- | --- | --- |
+| Stated macro power | 102.00 mW | 102.00 mW | 102.00 mW |
+| Macro Liberty internal power | 53.44 mW | 18.45 mW | 18.45 mW |
+| Macro Liberty switching and leakage | 3.31 mW | 3.10 mW | 3.07 mW |
+| Clock network | 4.95 mW | 5.00 mW | 5.03 mW |
+| Registers | 5.37 mW | 5.23 mW | 5.22 mW |
+| Combinational logic | 9.10 mW | 8.14 mW | 8.15 mW |
+| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.92 mW (after the ECO: 142.02 mW) | 141.93 mW |
 
-Both columns are the routed layouts before the timing ECO, read by `signoff run signoff/sf_slice.toml --only power -D variant=base` and split by `scripts/power_parts.py`. The tag and rank macros now draw 1.014 mW of internal power each (41.7% of release 1.0's 2.431 mW, the share of cycles in which they are enabled) and the monitor macros 0.052 mW (2.1%). The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
+All three columns are the routed layouts before the timing ECO, read by `signoff run signoff/sf_slice.toml --only power -D variant=base` and split by `scripts/power_parts.py`. The tag and rank macros now draw 1.014 mW of internal power each (41.7% of release 1.0's 2.431 mW, the share of cycles in which they are enabled) and the monitor macros 0.052 mW (2.1%). The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
+
+Two closing runs have been made from an empty build folder of a clean clone:
+
+- **Run 028** (commit 63e7408, record `runs/028-closing-run.rst`) fed each SRAM gate from a tap, which clocked the SRAMs about 25 ps late. Its sign-off failed on both revisions: `SIGNOFF FAIL sf_slice: 22 passed; failed: routing, drc, lvs, slack, clocks, electrical` and `SIGNOFF FAIL sf_slice_eco: 23 passed`, with setup -49.6 ps in `func` after its ECO, one short from an ECO route session, 5 `SE` pins of the `scan_en` tree at up to 332.1 ps, and 64.7 ps of clock slew at 2 register clock pins.
+- **Run 032** (commit 0656fa3, record `runs/032-closing-run.rst`) feeds each SRAM gate from the trunk driver above its tap, keeps ungated leaf buffers within 50 um and gives `scan_en` no setup budget in the flow's mode. It reached the GDS in 1 h 19 min with no routing violation, but its layout starts the ECO at -60.4 ps in `func` on 621 endpoints, and the ECO's first pass, which claimed +6.5 ps, left -62.0 ps. The router then stopped in the fourth pass (a C++ exception), so no sign-off ran.
 
 What is open in release 1.1:
 
-- **Sign-off.** Run 028 gave `SIGNOFF FAIL sf_slice: 22 passed; failed: routing, drc, lvs, slack, clocks, electrical` and `SIGNOFF FAIL sf_slice_eco: 23 passed` with the same six failures. Power passed at 142.02 mW after the ECO.
-- **Setup.** -49.6 ps in `func` at SS on 8 endpoints (-260.1 ps in all), all but two from the request queue count through the issue decision into S2 of `sf_issue`. The SRAMs are clocked 25 ps later than before, because a clock gate (about 47 ps) replaced each SRAM's clock buffer (22 ps), so the repair after global routing ended at -11.1 ps instead of +3.1 ps, and the ECO's later passes made the worst path worse. A sixth pass on a copy gave -92.5 ps.
-- **Routing, DRC, LVS.** One short from an ECO route session at about (197.0, 135.8) um.
-- **Slew.** 5 `SE` pins of tracker clock gates on the `scan_en` tree at up to 332.1 ps (limit 320 ps), and 64.7 ps of clock slew at 2 register clock pins (limit 60 ps).
-- **SLVT share.** 11.2% of 81,173 cells (`make check-vt`), within the 25% limit but above release 1.0's 8.3%, from the repair of the same paths.
-- **Clock.** Insertion delay 307.7 ps on `clk` at SS (release 1.0: 287.9 ps) and 283.1 ps on `ctl_clk`, within the caps of 350 and 420 ps; port registers within 45.7 ps of the mean, against 55.6 ps.
-- **Run time.** Run 028 did not run as one `make signoff` from an empty folder, because the ECO had to be started again.
-- Release 1.1 is therefore not marked, and `signoff run --release` was not run on it.
+- **Setup.** The worst paths run from the issue decision of `sf_issue` through a few long nets to the tracker entries, the park registers and the response queue (621 endpoints in run 032). Each repair, after global route and in the ECO, judges its new cells too kindly: on run 032's database after global route a fresh global route reads -35.8 ps where the flow's repair had ended at -12.8 ps, a repair on it claims +8.7 ps and the next fresh route reads -53.8 ps. Giving the ECO's new nets placement estimates (run 031) was stopped by the router (GRT-0703). The likely fix is in the logic: copies of the issue decision's registers near its far loads, which is an RTL change and needs a fresh review and a new RTL freeze.
+- **Sign-off.** Run 032 has no sign-off verdict, so run 028's verdicts above are the latest for release 1.1. Release 1.1 is therefore not marked, and `signoff run --release` was not run on it.
+- **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
+- **SLVT share, insertion delay, own checks.** Not measured on run 032, since its ECO did not finish. Run 028 gave 11.2% SLVT (release 1.0: 8.3%) and 307.7 ps on `clk` (287.9 ps).
 
 | Target | Specification | Release 1.0, revision A, runs 024 and 025 | Release 1.0, revision B, runs 024 and 025 |
 | --- | --- | --- | --- |

@@ -85,6 +85,14 @@ Why the repair does not hold
 
 On the database after global route (``5_1_grt.odb``), a fresh global route with the flow's layer settings gives -35.8 ps on the same endpoint, against -12.8 ps at the end of the flow's own repair, and the extraction after detailed routing gives -60.4 ps. A repair on that fresh route then claimed +8.7 ps, and the next fresh route gave -53.8 ps; a second round ended at -76.8 ps on its own figures, and a last fresh route read -70.9 ps (TNS -5,480.7 ps). This was a script in a second build folder at 8 threads, from 06:17 to 06:43, and it was not committed. So each repair, at global route as in the ECO, judges its new and moved cells too kindly, and the next routing of them takes back more than it gained. Release 1.0's layout, with the same floorplan and nearly the same logic, converged; this one does not. The evidence points to the routing of the issue decision's long nets rather than to the SRAM clock (run 030).
 
+What to change
+--------------
+
+* The issue decision's far loads need registers of their own near them. Its paths into the tracker entries, the park registers and the response queue cross the die on a few nets, and every repair so far has lost on the routed layout what it won on estimates. That is an RTL change, so it needs a fresh review and a new RTL freeze.
+* The regions are clocked up to 51 ps apart. On run 032's extraction at SS in ``func`` the seven regional drivers' outputs are at 120.3, 137.7, 146.1, 153.9, 160.6, 169.0 and 171.3 ps, the earliest beside the clock pin and the latest in the north-east corner, because the routes from the root differ in length while their repeater count is the same. The worst path gains 16 ps of that from launch to capture (``sf_clock_trunk1_2`` against ``sf_clock_trunk1_1``). Balancing the regional routes would take those 16 ps back, at the cost of more insertion delay on the early regions, whose on-chip variation the derates then charge on both sides. It has not been tried.
+* The flow's repair after global route needs a second look at its own figure. A fresh global route after the repair reads 23 ps worse on run 032, so the stage should end with one, and report that figure.
+* The ``scan_en`` tree leaves 2 ``SE`` pins over the 320 ps limit after the flow (358.1 ps at ``u_tracker.g_entry[16]``'s gate), before any ECO.
+
 What was not run
 ----------------
 

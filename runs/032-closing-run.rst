@@ -89,7 +89,7 @@ What to change
 --------------
 
 * The issue decision's far loads need registers of their own near them. Its paths into the tracker entries, the park registers and the response queue cross the die on a few nets, and every repair so far has lost on the routed layout what it won on estimates. That is an RTL change, so it needs a fresh review and a new RTL freeze.
-* The regions are clocked up to 51 ps apart. On run 032's extraction at SS in ``func`` the seven regional drivers' outputs are at 120.3, 137.7, 146.1, 153.9, 160.6, 169.0 and 171.3 ps, the earliest beside the clock pin and the latest in the north-east corner, because the routes from the root differ in length while their repeater count is the same. Of the worst path's 63 ps of late launch, 16 ps come from there (``sf_clock_trunk1_2`` against ``sf_clock_trunk1_1``) and the rest from the levels below and the derates. Balancing the regional routes would take those 16 ps back, at the cost of more insertion delay on the early regions, whose on-chip variation the derates then charge on both sides. It has not been tried.
+* The regions are clocked up to 51 ps apart. On run 032's extraction at SS in ``func`` the seven regional drivers' outputs are at 120.3, 137.7, 146.1, 153.9, 160.6, 169.0 and 171.3 ps, the earliest beside the clock pin and the latest in the north-east corner, because the routes from the root differ in length while their repeater count is the same. Of the worst path's 63 ps of late launch, 16 ps come from there (``sf_clock_trunk1_2`` against ``sf_clock_trunk1_1``) and the rest from the levels below and the derates. Run 033 balanced the regional drivers on run 032's placement: the internal paths gained, but the west port outputs lost more, so a balance must leave the port registers' regions alone.
 * The flow's repair after global route needs a second look at its own figure. A fresh global route after the repair reads 23 ps worse on run 032, so the stage should end with one, and report that figure.
 * The ``scan_en`` tree leaves 2 ``SE`` pins over the 320 ps limit after the flow (358.1 ps at ``u_tracker.g_entry[16]``'s gate), before any ECO.
 

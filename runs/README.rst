@@ -424,3 +424,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 
      - 032-closing-run.rst
+   * - 033
+     - dec7513 with an uncommitted copy of ``flow/post_cts.tcl``
+     - regional clock balance on run 032's placement at 4 threads, tree stage and global route: regional spread 45.3 to 13.5 ps; internal paths better, the west port outputs worse; not adopted
+     - -92.8 (global route, ``rsp_id[0]``)
+     - -366.8 (global route, endpoint TNS)
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - 033-regional-balance-trial.rst

@@ -31,7 +31,7 @@ Two closing runs have been made from an empty build folder of a clean clone:
 
 What is open in release 1.1:
 
-- **Setup.** The worst paths run from the issue decision of `sf_issue` through a few long nets to the tracker entries, the park registers and the response queue (621 endpoints in run 032). Each repair, after global route and in the ECO, judges its new cells too kindly: on run 032's database after global route a fresh global route reads -35.8 ps where the flow's repair had ended at -12.8 ps, a repair on it claims +8.7 ps and the next fresh route reads -53.8 ps. Giving the ECO's new nets placement estimates (run 031) was stopped by the router (GRT-0703). The likely fix is in the logic: copies of the issue decision's registers near its far loads, which is an RTL change and needs a fresh review and a new RTL freeze.
+- **Setup.** The worst paths run from the issue decision of `sf_issue` through a few long nets to the tracker entries, the park registers and the response queue (621 endpoints in run 032). Each repair, after global route and in the ECO, judges its new cells too kindly: on run 032's database after global route a fresh global route reads -35.8 ps where the flow's repair had ended at -12.8 ps, a repair on it claims +8.7 ps and the next fresh route reads -53.8 ps. Giving the ECO's new nets placement estimates (run 031) was stopped by the router (GRT-0703). Balancing the regional clocks (run 033) helped the internal paths but cost the west port outputs more. The likely fix is in the logic: copies of the issue decision's registers near its far loads, which is an RTL change and needs a fresh review and a new RTL freeze.
 - **Sign-off.** Run 032 has no sign-off verdict, so run 028's verdicts above are the latest for release 1.1. Release 1.1 is therefore not marked, and `signoff run --release` was not run on it.
 - **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
 - **SLVT share, insertion delay, own checks.** Not measured on run 032, since its ECO did not finish. Run 028 gave 11.2% SLVT (release 1.0: 8.3%) and 307.7 ps on `clk` (287.9 ps).

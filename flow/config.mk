@@ -20,8 +20,8 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # Libraries and corners
-# LVT carries the flops and the clock tree; SLVT is left to the resizer's
-# Vt swap on critical paths.
+# LVT carries the flops. The clock tree is built from SLVT buffers and gates,
+# and the resizer swaps other cells to SLVT only on critical paths.
 export ASAP7_USE_VT   = LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast

@@ -18,6 +18,7 @@ module sf_bi_release #(
     input  logic [TRACKER_DEPTH-1:0]   queued,
     input  logic [2*TRACKER_DEPTH-1:0] entry_class,
     input  logic [TRACKER_DEPTH-1:0]   alloc_select,
+    input  logic [TRACKER_DEPTH-1:0]   entry_waited,
     output logic [TRACKER_DEPTH-1:0]   pick,
     output logic [TRACKER_DEPTH-1:0]   send_select,
     input  logic [35:0]                send_line,
@@ -96,21 +97,31 @@ module sf_bi_release #(
         end
     end
 
-    // choose the oldest entry whose class holds a token
+    // Choose the oldest entry whose class may send. A class may send while it holds a
+    // token, and also while a parked request waits for one of its unsent entries, so that
+    // a class held back by its bucket never holds the requests of other classes to its lines.
+    // Its entries still leave oldest first.
     logic [TRACKER_DEPTH-1:0] eligible;
     logic [TRACKER_DEPTH-1:0] oldest;
+    logic [3:0]               urgent;
+    logic [3:0]               may_send;
     logic                     pick_allowed;
     logic                     pick_valid;
 
     logic [3:0][TRACKER_DEPTH-1:0] class_member;
 
     for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_arbiter
-        assign eligible[i] = queued[i] & has_token[entry_class[2*i+:2]];
+        assign eligible[i] = queued[i] & may_send[entry_class[2*i+:2]];
         assign oldest[i] = eligible[i] & ~|(eligible & ahead[i*TRACKER_DEPTH+:TRACKER_DEPTH]);
 
         for (genvar k = 0; k < 4; k++) begin : g_member
             assign class_member[k][i] = (entry_class[2*i+:2] == 2'(k));
         end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_may_send
+        assign urgent[k] = |(entry_waited & queued & class_member[k]);
+        assign may_send[k] = has_token[k] | urgent[k];
     end
 
     // pick only into an empty port so that the choice is made when the port loads
@@ -127,8 +138,9 @@ module sf_bi_release #(
             if (|pick) begin
                 send_select <= pick;
             end
+            // a send without a token, made for a waiting request, takes none
             for (int k = 0; k < 4; k++) begin
-                take[k] <= |(pick & class_member[k]);
+                take[k] <= |(pick & class_member[k]) & has_token[k];
             end
         end
     end

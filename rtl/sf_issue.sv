@@ -1,6 +1,8 @@
 // Issue, hazards and parking
 
-module sf_issue (
+module sf_issue #(
+    parameter int TRACKER_DEPTH = 32
+) (
     input  logic         clk,
     input  logic         rst_n,
 
@@ -81,6 +83,7 @@ module sf_issue (
     input  logic [5:0]   alloc_index,
     input  logic         entry_freed,
     input  logic [5:0]   freed_index,
+    output logic [TRACKER_DEPTH-1:0] entry_waited,
 
     // utility monitor
     output logic         mon_s1_valid,
@@ -680,5 +683,24 @@ module sf_issue (
     end
 
     assign park_full = park_valid[PARK - 1];
+
+    // Mark each tracker entry that a parked request waits for, so that its class sends it
+    // without waiting for a token. A request already woken by the entry's free is left out,
+    // since the entry may be allocated again before the request replays.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_waited <= '0;
+        end else begin
+            for (int j = 0; j < TRACKER_DEPTH; j++) begin
+                logic waited;
+                waited = 1'b0;
+                for (int i = 0; i < PARK; i++) begin
+                    waited = waited | (park_valid[i] & park_wait_free[i] & !park_ready[i] & !park_busy[i]
+                                       & !park_freed[i] & (park_entry[i] == 6'(j)));
+                end
+                entry_waited[j] <= waited;
+            end
+        end
+    end
 
 endmodule

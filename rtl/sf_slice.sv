@@ -181,6 +181,7 @@ module sf_slice #(
     logic [TRACKER_DEPTH-1:0]   queued;
     logic [2*TRACKER_DEPTH-1:0] entry_class;
     logic [TRACKER_DEPTH-1:0]   alloc_select;
+    logic [TRACKER_DEPTH-1:0]   entry_waited;
     logic [TRACKER_DEPTH-1:0]   pick;
     logic [TRACKER_DEPTH-1:0]   send_select;
     logic [35:0]                send_line;
@@ -286,7 +287,9 @@ module sf_slice #(
         .head_take          (head_take)
     );
 
-    sf_issue u_issue (
+    sf_issue #(
+        .TRACKER_DEPTH (TRACKER_DEPTH)
+    ) u_issue (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .head_valid       (head_valid),
@@ -351,6 +354,7 @@ module sf_slice #(
         .alloc_index      (alloc_index),
         .entry_freed      (entry_freed),
         .freed_index      (freed_index),
+        .entry_waited     (entry_waited),
         .mon_s1_valid     (mon_s1_valid),
         .mon_s1_class     (mon_s1_class),
         .mon_s1_index     (mon_s1_index),
@@ -497,6 +501,7 @@ module sf_slice #(
         .queued       (queued),
         .entry_class  (entry_class),
         .alloc_select (alloc_select),
+        .entry_waited (entry_waited),
         .pick         (pick),
         .send_select  (send_select),
         .send_line    (send_line),

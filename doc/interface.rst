@@ -183,7 +183,7 @@ A lookup that follows another one to the same set sees that lookup's result. No 
 Class stop
 ----------
 
-A class reaches its cap of eight unsent tracker entries when its token bucket holds it back or ``bi_ready`` is held low, and its reads that must displace a valid entry then wait in the parking buffer. Four of them fill it, and the request port stops for every class. ``req_stop`` tells you to hold back the reads of such a class before they reach the slice, so that no read waits for its class and the other classes keep the full request rate.
+A class reaches its cap of eight unsent tracker entries when its token bucket holds it back or ``bi_ready`` is held low, and its reads that must displace a valid entry then wait in the parking buffer. Four of them fill it, and the request port stops for every class. ``req_stop`` tells you to hold back the reads of such a class before they reach the slice, so that no read waits for its class and the other classes keep the full request rate. Requests of any class to a line whose back-invalidation waits for a token need no stop, because the line's class then sends without one (see Back-invalidation and acknowledge).
 
 For each class k the slice keeps a stop count. It is the number of tracker entries of class k whose back-invalidation has not been sent, plus the READ_SHARED and READ_UNIQUE requests of class k that have been accepted and have neither taken a tracker entry nor completed, wherever they are held. An entry held for a parked read still counts as that read. Edge n below is the rising edge of ``clk`` on which the named transfer happens, and changes of one class on one edge add up.
 
@@ -240,7 +240,9 @@ Back-invalidation and acknowledge
 
 Each displaced valid entry takes a tracker entry. The tracker has ``TRACKER_DEPTH`` entries (32 in this build). An entry holds the line, the sharers to invalidate, the pending sharer mask, the class of the request that displaced it, and a generation bit that flips each time the index is used again.
 
-Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). The oldest unsent entry whose class holds a token is sent next, and sending takes one token. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
+Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). A class may send while its bucket holds a token, and also while a parked request waits for one of its unsent entries. The oldest unsent entry of all the classes that may send is sent next, so the entries of one class always leave in the order in which they were allocated. A send takes one token when the bucket holds one, and none otherwise. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
+
+A parked request that waits for a tracker entry (see Order of lookups) marks that entry from the edge after the one on which it parks until the entry is freed. A class held back by its bucket therefore delays the requests to its lines no longer than a class without a limit would. Without such requests, a class sends at most ``DEPTH`` back-invalidations plus one for each ``INTERVAL`` cycles, plus one refill in progress. Each line that parked requests wait for can add up to eight sends to that bound, the class's unsent entries up to and including the line's own.
 
 Each core named in ``bi_sharers`` must return exactly one acknowledge with that ``bi_id`` and its own ``ack_core``. The slice accepts an acknowledge in every cycle outside reset and initialization. An acknowledge is dropped, and counted in ``ACK_DROPS``, when its index is not allocated, its generation differs from the entry's, the entry's back-invalidation has not been sent, or its core is not pending. The entry is freed on the cycle after its last pending core acknowledges, and a lookup of that line can then take effect. A new entry takes the lowest free index.
 

@@ -202,7 +202,7 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
    * - 32
      - The reset timing of ``req_stop`` and the counts was not given.
      - low
-     - ``req_stop`` falls right after the first edge of the core reset, stays low through initialization, and does not follow ``CTRL.ENABLE``. A control reset reaches it only through the class map.
+     - ``req_stop`` is a register cleared by the core reset and falls one edge after ``req_ready`` and the other handshakes, when the request port already accepts nothing. It stays low through initialization and does not follow ``CTRL.ENABLE``. A control reset reaches it only through the class map.
      - ``make xcheck``. Bench runs ``core_reset`` and ``ctl_reset`` (``req_stop`` low in reset and initialization)
    * - 33
      - The edge on which the cap count falls on a send was not tied to the stop count.

@@ -46,7 +46,7 @@ The port registers lie within 48.6 ps of the mean at SS on ``clk`` and 14.0 ps o
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are active low and are sampled inside the block by two-register synchronizers on ``clk``, for assertion and release alike, so ``clk`` must run during a reset and each reset must stay low for at least four ``clk`` cycles. After ``rst_n`` rises the block spends 256 cycles clearing its tag array. ``STATUS.INIT_DONE`` and ``ack_ready`` rise when it has finished, and the request port stays closed until firmware sets ``CTRL.ENABLE``.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are active low and are sampled inside the block by two-register synchronizers on ``clk``, for assertion and release alike, so ``clk`` must run during a reset and each reset must stay low for at least four ``clk`` cycles. After ``rst_n`` rises the block spends 256 cycles clearing its tag array. ``STATUS.INIT_DONE`` rises when it has finished and ``ack_ready`` one ``clk`` edge later, and the request port stays closed until firmware sets ``CTRL.ENABLE``.
 
 You can reset either domain alone. A reset of the core domain alone forgets every line that the cores hold, so it is allowed only together with a flush of the cores' L2 caches and of the mesh's request and acknowledge paths. Set ``CTRL.ENABLE`` only after that flush has finished. A reset of the control domain alone restores the default quotas, class map and token buckets, and the core keeps working with the old values until the release.
 

@@ -176,7 +176,7 @@ A request is parked, and takes effect later, when at its lookup:
 * an older parked request has the same line, or
 * it is a READ_SHARED or READ_UNIQUE that must displace a valid entry (it misses, every way of the set is valid and no entry of the set has a parity error), and no tracker entry can be taken for it, because its class already has eight tracker entries whose back-invalidation has not been sent, or because every entry is in use or taken. Both counts include entries taken by lookups in flight.
 
-A read that hits, fills an invalid way or meets a parity error never waits for a tracker entry, whatever its class, and neither does an EVICT or a QUERY. A parked request takes effect after the tracker entry it waits for is freed, or once an entry can be taken for it. Reads parked for want of an entry are served oldest first. As soon as an entry can be taken for the oldest of them, that entry is held for it and counts as taken, and a read that newly needs an entry in that cycle is parked as well, so a waiting read is never passed over. The read then replays and takes the held entry, or gives it back when it no longer needs one. Parked requests are replayed oldest first. A replayed request that must park again keeps its place and age, and a younger request to its line parks behind it. Requests to one line therefore take effect in the order of acceptance. Requests to different lines may be answered out of request order, and ``rsp_id`` identifies them. Up to four requests can be parked. When the parking buffer is full the request port stops accepting. ``req_stop`` keeps reads that wait for their class out of the parking buffer (see Class stop).
+A read that hits, fills an invalid way or meets a parity error never waits for a tracker entry, whatever its class, and neither does an EVICT or a QUERY. A request to a held line parks even when its set has a parity error, and gets the broadcast when it takes effect. A parked request takes effect after the tracker entry it waits for is freed, or once an entry can be taken for it. Reads parked for want of an entry are served oldest first. As soon as an entry can be taken for the oldest of them, that entry is held for it and counts as taken, and a read that newly needs an entry in that cycle is parked as well, so a waiting read is never passed over. The read then replays and takes the held entry, or gives it back when it no longer needs one. Parked requests are replayed oldest first. A replayed request that must park again keeps its place and age, and a younger request to its line parks behind it. Requests to one line therefore take effect in the order of acceptance. Requests to different lines may be answered out of request order, and ``rsp_id`` identifies them. Up to four requests can be parked. While the parking buffer is full, requests already accepted wait in the request queue, and the request port stops accepting. ``req_stop`` keeps reads that wait for their class out of the parking buffer (see Class stop).
 
 A lookup that follows another one to the same set sees that lookup's result. No order rule depends on timing beyond the rules above.
 
@@ -231,7 +231,7 @@ The stop covers the class cap only. A read that must displace a valid entry whil
 Response latency
 ----------------
 
-With the slice idle, ``rsp_ready`` high and the request needing no parking, a request accepted on cycle 0 is answered with ``rsp_valid`` high on cycle 5, whatever the cycle parity. The slice starts at most one lookup every two cycles. Under sustained traffic it performs one lookup every two cycles, whatever the address pattern.
+With the slice idle, ``rsp_ready`` high and the request needing no parking, a request accepted on cycle 0 is answered with ``rsp_valid`` high on cycle 5, whatever the cycle parity. The slice starts at most one lookup every two cycles. Under sustained traffic it performs one lookup every two cycles, whatever the address pattern, as long as back-invalidations keep up with the lookups that displace valid entries.
 
 ``req_ready`` may fall for any of these reasons: the request queue is full, the parking buffer is full, responses are held by ``rsp_ready`` low, the core domain is in reset or running its initialization, or ``CTRL.ENABLE`` is 0.
 
@@ -240,15 +240,15 @@ Back-invalidation and acknowledge
 
 Each displaced valid entry takes a tracker entry. The tracker has ``TRACKER_DEPTH`` entries (32 in this build). An entry holds the line, the sharers to invalidate, the pending sharer mask, the class of the request that displaced it, and a generation bit that flips each time the index is used again.
 
-Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). A class may send while its bucket holds a token, and also while a parked request waits for one of its unsent entries. The oldest unsent entry of all the classes that may send is sent next, so the entries of one class always leave in the order in which they were allocated. A send takes one token when the bucket holds one, and none otherwise. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
+Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). A class may send while its bucket holds a token, and also while a parked request waits for one of its unsent entries. The oldest unsent entry of all the classes that may send is sent next, so the entries of one class always leave in the order in which they were allocated. A send takes one token when the bucket holds one, and none otherwise. The token is taken when the entry is chosen for the port. After ``bi_ready`` has been low, a class can therefore send ``DEPTH`` + 1 back-invalidations back to back, the one that waited in the port and one for each token. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
 
 A parked request that waits for a tracker entry (see Order of lookups) marks that entry from the edge after the one on which it parks until the entry is freed. A class held back by its bucket therefore delays the requests to its lines no longer than a class without a limit would. Without such requests, a class sends at most ``DEPTH`` back-invalidations plus one for each ``INTERVAL`` cycles, plus one refill in progress. Each line that parked requests wait for can add up to eight sends to that bound, the class's unsent entries up to and including the line's own.
 
-Each core named in ``bi_sharers`` must return exactly one acknowledge with that ``bi_id`` and its own ``ack_core``. The slice accepts an acknowledge in every cycle outside reset and initialization. An acknowledge is dropped, and counted in ``ACK_DROPS``, when its index is not allocated, its generation differs from the entry's, the entry's back-invalidation has not been sent, or its core is not pending. The entry is freed on the cycle after its last pending core acknowledges, and a lookup of that line can then take effect. A new entry takes the lowest free index.
+Each core named in ``bi_sharers`` must return exactly one acknowledge with that ``bi_id`` and its own ``ack_core``. The slice accepts an acknowledge in every cycle outside reset and initialization. An acknowledge is dropped, and counted in ``ACK_DROPS``, when its index is not allocated, its generation differs from the entry's, the entry's back-invalidation has not been sent, or its core is not pending. An acknowledge transferred on the same edge as its back-invalidation counts as one for an entry not yet sent. The entry is freed on the cycle after its last pending core acknowledges, and a lookup of that line can then take effect. A new entry takes the lowest free index.
 
 A core acknowledges every back-invalidation sent to it, whether or not it still holds the line. A back-invalidation can leave before the response of the lookup that allocated the same line again, so a core must drop a fill that a back-invalidation of its line has overtaken. The generation is a single bit, so the mesh must deliver a late or duplicated acknowledge before its index has been allocated twice more. A copy that arrives later than that can be credited to the wrong back-invalidation.
 
-With a 200-cycle acknowledge round trip and 32 entries, the slice sustains one back-invalidation every 7 cycles.
+At most one back-invalidation leaves every 3 cycles. With a 200-cycle acknowledge round trip and 32 entries, the slice sustains one every 7 cycles.
 
 Utility monitor
 ---------------
@@ -257,6 +257,8 @@ The monitor samples the 64 sets whose ``set[5:3]`` is 0. For each class it keeps
 
 * A hit at rank p adds one to counter (c, p), and the way becomes most recent.
 * A miss writes the partial tag into the least recent way (rank 15) and makes it most recent. No counter changes.
+
+After the initialization walk every shadow way is invalid. The first lookup of each class in a sampled set therefore misses, whatever its partial tag.
 
 Counters are 16 bits. An increment of a counter at 65,535 instead halves all 16 counters of that class in the same cycle, the incremented one becoming 32,768, and adds one to the class's 8-bit halving count, which wraps. Parked lookups update the monitor when they take effect. A lookup that is cancelled and parked does not update it twice.
 
@@ -272,7 +274,7 @@ Control registers
 
 The AXI4-Lite slave has one write and one read in progress at most. AW and W can arrive in either order or together, and B follows once both have been accepted. R follows AR. The master drives the port from ``clk`` edges on which ``ctl_phase`` was high before the edge, which are the rising edges of ``ctl_clk``.
 
-Registers marked core are in the core domain. An access to one while the core domain is in reset completes with SLVERR (2) and has no effect, and a read returns 0. An access to an address that is not in the map completes with DECERR (3) and reads 0. A write to a read-only register is accepted with OKAY and ignored. ``axi_wstrb`` selects bytes in every writable register.
+Registers marked core are in the core domain. An access to one while the core domain is in reset completes with SLVERR (2) and has no effect, and a read returns 0. An access to an address that is not in the map, which includes every address that is not a multiple of 4, completes with DECERR (3) and reads 0. A write to a read-only register is accepted with OKAY and ignored. Bits that the table does not name read 0, and writes to them are ignored. ``axi_wstrb`` selects bytes in every writable register.
 
 .. list-table::
    :header-rows: 1
@@ -322,17 +324,17 @@ Registers marked core are in the core domain. An access to one while the core do
      - PARITY_ERRORS
      - RO
      - core
-     - ``[15:0]`` lookups that met a parity error, saturating
+     - ``[15:0]`` lookups that met a parity error, saturating. Cleared by a core reset
    * - 0x044
      - PARITY_SET
      - RO
      - core
-     - ``[8:0]`` set of the latest parity error, ``[31]`` VALID
+     - ``[8:0]`` set of the latest parity error, ``[31]`` VALID. Cleared by a core reset
    * - 0x048
      - ACK_DROPS
      - RO
      - core
-     - ``[15:0]`` acknowledges dropped, saturating
+     - ``[15:0]`` acknowledges dropped, saturating. Cleared by a core reset
    * - 0x100 + 4i
      - MON_COUNT\ *i*
      - RO
@@ -344,14 +346,14 @@ Registers marked core are in the core domain. An access to one while the core do
      - core
      - Halving count of class c in ``[8c+7:8c]``
 
-A write to ``QUOTA`` changes all four quotas at once. Quotas and the class map may be rewritten while lookups and evictions are in flight. A lookup that issues after the B response of such a write uses the new value, one that took effect before the W transfer uses the old one, and in between either may be used. The same holds for the bucket registers. A request takes the class map in force after the edge on which it is accepted, and section Class stop gives the edges of a class map write.
+A write to ``CTRL`` takes effect on the ``clk`` edge after the one on which ``axi_bvalid`` rises for it. A write to ``QUOTA`` changes all four quotas at once. Quotas and the class map may be rewritten while lookups and evictions are in flight. A lookup that issues after the B response of such a write uses the new value, one that took effect before the W transfer uses the old one, and in between either may be used. The same holds for the bucket registers. A request takes the class map in force after the edge on which it is accepted, and section Class stop gives the edges of a class map write.
 
 Resets
 ------
 
 ``rst_n`` and ``ctl_rst_n`` are independent. Each is sampled by a two-register synchronizer on ``clk``, for its assertion as well as its release, so ``clk`` must run while either is low, and each must stay low for at least four ``clk`` cycles. A reset that falls while the other domain runs therefore reaches that domain's logic only on ``clk`` edges.
 
-The core domain is in reset from the second rising edge of ``clk`` after ``rst_n`` falls until the second edge after it rises. ``req_ready``, ``rsp_valid``, ``bi_valid`` and ``ack_ready`` fall right after the first of these edges, so no transfer is made with logic in reset. ``req_stop`` falls with them. Lookups, tracker, stop counts, buckets and monitor are cleared, so ``req_stop`` stays low through the initialization walk and until reads are accepted. ``CTRL.ENABLE`` does not change the stop counts or ``req_stop``. When the reset ends, an initialization walk of 256 cycles clears every tag entry and sets every set's ranks to way order, and clears the monitor's shadow sets. ``STATUS.INIT_DONE`` rises when the walk ends, and ``ack_ready`` rises with it. ``req_ready`` stays low until firmware sets ``CTRL.ENABLE``. The control registers keep their values.
+The core domain is in reset from the second rising edge of ``clk`` after ``rst_n`` falls until the second edge after it rises. ``req_ready``, ``rsp_valid``, ``bi_valid`` and ``ack_ready`` fall right after the first of these edges, so no transfer is made with logic in reset. ``req_stop`` is a register cleared by the core reset and falls one edge after them, when the request port already accepts nothing. Lookups, tracker, stop counts, buckets and monitor are cleared, so ``req_stop`` stays low through the initialization walk and until reads are accepted. ``CTRL.ENABLE`` does not change the stop counts or ``req_stop``. When the reset ends, an initialization walk of 256 cycles clears every tag entry and sets every set's ranks to way order, and clears the monitor's shadow sets. The walk ends on the 256th ``clk`` edge after the core reset ends. ``STATUS.INIT_DONE`` rises right after that edge, and ``ack_ready`` one edge later, right after the 257th. ``req_ready`` stays low until firmware sets ``CTRL.ENABLE``. The control registers keep their values.
 
 A reset of the core domain alone forgets every line that the cores hold. It is allowed only together with a flush of the cores' L2 caches and of the mesh's request and acknowledge paths, and firmware sets ``CTRL.ENABLE`` once that flush has finished. Acknowledges that still arrive for back-invalidations from before the reset are dropped and counted.
 

@@ -201,4 +201,3 @@ Known weaknesses
 
 * The divided clock comes from a register, so in zero-delay simulation its edge lands just after the ``clk`` edge in the same time step. A ``ctl_clk`` register that reads a ``clk`` register on a shared edge sees the new value, where the hardware sees the old one. The specification leaves the order free in every such case, and the bench drives the AXI4-Lite port away from the clock edge.
 * The message model checks deadlock freedom only without duplicated acknowledges, and the pipeline model leaves out the monitor, quotas and parity. What each model leaves out is listed in the protocol model document.
-* Gate-level simulation, equivalence and clock-domain crossings have not been run, since the design has not yet been routed.

@@ -119,8 +119,17 @@ module sf_bi_release #(
         end
     end
 
+    // Register the urgent bits off the pick path. A bit outlives its entry's pick by one
+    // cycle, while the port is still busy with that entry.
     for (genvar k = 0; k < 4; k++) begin : g_may_send
-        assign urgent[k] = |(entry_waited & queued & class_member[k]);
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                urgent[k] <= 1'b0;
+            end else begin
+                urgent[k] <= |(entry_waited & queued & class_member[k]);
+            end
+        end
+
         assign may_send[k] = has_token[k] | urgent[k];
     end
 

@@ -242,7 +242,7 @@ Each displaced valid entry takes a tracker entry. The tracker has ``TRACKER_DEPT
 
 Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). A class may send while its bucket holds a token, and also while a parked request waits for one of its unsent entries. The oldest unsent entry of all the classes that may send is sent next, so the entries of one class always leave in the order in which they were allocated. A send takes one token when the bucket holds one, and none otherwise. The token is taken when the entry is chosen for the port. After ``bi_ready`` has been low, a class can therefore send ``DEPTH`` + 1 back-invalidations back to back, the one that waited in the port and one for each token. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
 
-A parked request that waits for a tracker entry (see Order of lookups) marks that entry from the edge after the one on which it parks until the entry is freed. A class held back by its bucket therefore delays the requests to its lines no longer than a class without a limit would. Without such requests, a class sends at most ``DEPTH`` back-invalidations plus one for each ``INTERVAL`` cycles, plus one refill in progress. Each line that parked requests wait for can add up to eight sends to that bound, the class's unsent entries up to and including the line's own.
+A parked request that waits for a tracker entry (see Order of lookups) lets the entry's class send from the second edge after the one on which it parks until the entry is sent. The request then waits for the sends of the class's older unsent entries, up to seven, and for one acknowledge round trip, which is the longest that an entry of a class without a limit can hold a request accepted right after its allocation. Without such requests, at most ``DEPTH`` + n / ``INTERVAL`` entries of a class are chosen for the port in any n cycles, plus one for a refill in progress. Each line that parked requests wait for can add up to eight entries to that bound, the class's unsent entries up to and including the line's own.
 
 Each core named in ``bi_sharers`` must return exactly one acknowledge with that ``bi_id`` and its own ``ack_core``. The slice accepts an acknowledge in every cycle outside reset and initialization. An acknowledge is dropped, and counted in ``ACK_DROPS``, when its index is not allocated, its generation differs from the entry's, the entry's back-invalidation has not been sent, or its core is not pending. An acknowledge transferred on the same edge as its back-invalidation counts as one for an entry not yet sent. The entry is freed on the cycle after its last pending core acknowledges, and a lookup of that line can then take effect. A new entry takes the lowest free index.
 

@@ -122,7 +122,7 @@ Eviction tracker and release
 
 ``TRACKER_DEPTH`` entries each hold the line, class, generation bit, the sharer vector to send, the pending sharer mask and whether the back-invalidation has been sent. An entry is released through the token bucket of its class, oldest first among the classes that may send. A class may send while it holds a token, and also while a parked request waits for one of its unsent entries. Without the second rule, an entry of a class held back by its bucket keeps every request to its line parked for up to eight token intervals, whatever the requester's class, and four such requests fill the parking buffer and stop the request port for every class. ``req_stop`` cannot prevent that, because those requests need not be reads of the throttled class. The class still sends oldest first, so its entries ahead of the waited one leave too, and a send without a token takes none. Each line that requests wait for can therefore add up to eight sends (the class cap) beyond the bucket.
 
-The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release forms one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. The mask is a register, so the arbiter path gains one OR level. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
+The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. The rule does not cover a read of a throttled class that waits for its class cap with requests of other classes to its line parked behind it. Such a read exists only when the requester presents it against ``req_stop`` or within three edges of a class map write, and the order of requests to one line and the class cap both hold those requests until the class sends. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
 
 The build uses 32 entries. The first synthesis and placement came to 71,907 placed cells at that depth, above the 50,000 of the first estimate, so the depth is kept at the smallest value that meets the rate and the planned size is corrected to about 72,000 cells. The depth follows from the back-invalidation rate. With a 200-cycle acknowledge round trip and one back-invalidation every 7 cycles, an entry must be back within ``7 x TRACKER_DEPTH`` cycles. At 32 entries that is 224 cycles, which leaves the slice 24 cycles of its own per entry (allocation to send, and last acknowledge to free). At 24 entries the same round trip gives at most one back-invalidation every 9.3 cycles, so the rate needs at least 32 entries. The accepted range is 24 to 48, and the build uses the part from 32 to 48 that meets the rate. Each entry costs about 250 cells.
 

@@ -26,6 +26,12 @@ plusargs = ["+test=reset_edges", "+test=replay_order", "+test=entry_class", "+te
             "+test=repark_held", "+test=park_wake", "+test=halving_class3",
             "+test=capped_class", "+test=capped_ignore", "+test=behind_s3"]
 
+# Directed runs for requests to lines held for a throttled class
+[[extra_bench]]
+top = "sf_class_stop_tb"
+files = ["tb/sf_tb_model.sv", "tests/sf_class_stop_tb.sv"]
+plusargs = ["+test=held_line_query", "+test=capped_shared_sets", "+test=free_send_token"]
+
 # Own behavioural models with plain overwrite
 [[macro]]
 name = "fakeram_256x128"

@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032.
+The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032. Rows 54 to 57 come from a reading of the back-invalidation release change, under which a class may also send while a parked request waits for one of its unsent tracker entries, against the statement of work, the plan and the interface specification, by a reviewer with no part in it. The reviewer confirmed rows 54 and 55 by directed simulation of the changed RTL and reported before the closing run 034 started. Row 56 changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,23 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
      - low
      - Rows 45 to 53, the comments of the tree scripts, and the records of runs 030 and 031.
      - None needed
+   * - 54
+     - A read of a class held back by its bucket that waits for its class cap, with requests of other classes to its line parked behind it, still stops every class. One class 0 read parked for want of an entry and three class 2 QUERYs of its line fill the parking buffer, and a class 3 QUERY is accepted 209 cycles later (1 cycle with ``BUCKET0`` at 0). The QUERYs wait for no tracker entry, so they mark none.
+     - high
+     - None in the RTL. A trial that let the class send for such a read failed the testbench's run ``throttle``, which requires the read, and the requests behind it on its line, to wait for the class's next send. Such a read exists only when the requester presents it against ``req_stop`` or within three edges of a class map write. The plan says so in section Eviction tracker and release.
+     - Reviewer's directed run on the changed RTL, not in the project's benches. Open
+   * - 55
+     - The interface said that a class held back by its bucket delays the requests to its lines no longer than a class without a limit would. The send starts only when a request parks, so the request waits a whole acknowledge round trip from then: four QUERYs of unsent class 0 lines, parked 120 cycles after the lines were displaced, are answered 213 to 222 cycles after acceptance (82 to 91 with ``BUCKET0`` at 0, 200-cycle round trip).
+     - medium
+     - The interface specification, section Back-invalidation and acknowledge, now states what such a request waits for: the sends of its class's older unsent entries, up to seven, and one acknowledge round trip, which is the longest that a class without a limit can hold a request accepted right after the allocation.
+     - ``make class-stop``, run ``held_line_query`` (class 3 QUERY accepted on the cycle it is presented, 4-cycle acknowledges); the reviewer's directed run for the 200-cycle case
+   * - 56
+     - The per-class urgent bit was a 32-input AND-OR in front of the oldest-entry arbiter and the pick, three gate levels more on that path by a synthesis of the release alone.
+     - low
+     - The urgent bits are registers. A bit outlives its entry's pick by one cycle, while the port is still busy with that entry, so it cannot release another one.
+     - ``make bench``, ``make review`` and ``make class-stop`` pass; closing run 034 times the change
+   * - 57
+     - The change had no review row, no sentence in the plan's RTL freeze and no timing run.
+     - low
+     - Rows 54 to 57, the plan's section RTL freeze, and closing run 034.
+     - Run 034

@@ -382,7 +382,9 @@ RTL freeze
 
 The RTL was frozen from the first full pass of revision A (run 006) on. A later change needs a reason from a report, a review case or a failing test, and its commit names that reason. The capped-class stall (review case 21) is such a case. Its fix, specified in section Class cap and request stop and in the interface specification, section Class stop, adds a port, flops and pipeline logic. The changed sections were read against the statement of work like the plan (design review rows 23 to 37), and the pipeline model covers the S3 take and cancel, the S1 line compare, the bypass rule, the entry hold and the parking-slot count. Revision A is rebuilt from synthesis with the fix, the freeze point moves to its first full pass, and revision B is proved equivalent to that RTL.
 
-Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power report, in which the macros' Liberty power is 56.8 of the 178.2 mW and comes from clock edges on which most macros do nothing (section Power). The changed sections were read against the statement of work, the plan and the interface specification while the change was taken through a first trial and its closing run started (design review rows 38 to 44). No finding changed the RTL or the flow. The next change of the clock structure (the SRAM gates fed from the trunk) was read the same way (rows 45 to 53), and its findings changed the plan and comments only. The freeze point moves to the first full pass of release 1.1, and revision B is proved equivalent to that RTL. No full pass of release 1.1 has yet passed sign-off.
+Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power report, in which the macros' Liberty power is 56.8 of the 178.2 mW and comes from clock edges on which most macros do nothing (section Power). The changed sections were read against the statement of work, the plan and the interface specification while the change was taken through a first trial and its closing run started (design review rows 38 to 44). No finding changed the RTL or the flow. The next change of the clock structure (the SRAM gates fed from the trunk) was read the same way (rows 45 to 53), and its findings changed the plan and comments only.
+
+The class stop for lines held by a throttled class changes the back-invalidation release (section Eviction tracker and release). Its reason is a failing case. On the RTL before the change, four class 2 QUERYs of a line whose back-invalidation waited for class 0's token kept a class 3 QUERY out of the request port for 213 cycles (``make class-stop``, run ``held_line_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 54 to 57), and one finding changed the RTL. The freeze point moves to the first full pass of this RTL, run 034, and revision B is proved equivalent to that RTL.
 
 Revision B
 ----------

@@ -84,6 +84,27 @@ The runs ``capped_class`` and ``capped_ignore`` follow the stop count of every c
      - Counter (3, 0) driven to 65,535 and one hit past it, with counter (3, 1) at 15, then three more hits. ``MON_COUNT24`` and ``MON_HALVINGS`` are read after each step
      - pass (``make review`` at commit 3db921d with the runs of this change), 4.1 s
 
+Class stop bench for held lines
+-------------------------------
+
+A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds directed runs for requests to lines that a throttled class has displaced. It keeps a scoreboard of responses, order per line, back-invalidation contents and acknowledges, and checks that the back-invalidations of each class leave in allocation order. Both sign-off configurations list it as an extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Result (commit ``5d7c9bf``)
+   * - ``held_line_query``
+     - ``BUCKET0`` at interval 255 and depth 1. Class 0 displaces a class 1 line V whose back-invalidation waits for a token, four class 2 QUERYs of V fill the parking buffer, and a class 3 QUERY of another set follows 30 cycles later. It must be accepted within 20 cycles
+     - pass: accepted on the cycle it is presented. Fails on the RTL before the release change (accepted after 213 cycles)
+   * - ``capped_shared_sets``
+     - Four seeds of a workload in which class 0, held at the same bucket and following ``req_stop``, displaces lines in sets that classes 1 to 3 read and query, with 6-cycle acknowledges. The other classes must keep one lookup every 2.01 cycles. A fifth run with ``BUCKET0`` at 0 checks the counting
+     - pass: 2.000 to 2.003 cycles per lookup, 2.000 without the limit. Fails on the RTL before the release change (3.297 and 4.494 cycles on seeds 1 and 2)
+   * - ``free_send_token``
+     - A send made for a waiting request with the bucket empty, then two class 0 entries with no request waiting, which must leave one token interval apart
+     - pass: 255 cycles between them. Fails on a copy whose send without a token takes one (32 cycles)
+
 Results
 -------
 

@@ -94,7 +94,7 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
 
    * - Run
      - What it covers
-     - Result (commit ``5d7c9bf``)
+     - Result
    * - ``held_line_query``
      - ``BUCKET0`` at interval 255 and depth 1. Class 0 displaces a class 1 line V whose back-invalidation waits for a token, four class 2 QUERYs of V fill the parking buffer, and a class 3 QUERY of another set follows 30 cycles later. It must be accepted within 20 cycles
      - pass: accepted on the cycle it is presented. Fails on the RTL before the release change (accepted after 213 cycles)
@@ -104,6 +104,12 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
    * - ``free_send_token``
      - A send made for a waiting request with the bucket empty, then two class 0 entries with no request waiting, which must leave one token interval apart
      - pass: 255 cycles between them. Fails on a copy whose send without a token takes one (32 cycles)
+   * - ``waiter_slots``
+     - For each parking entry p from 0 to 3, one QUERY waits for an unsent class 0 entry V in entry p, below it requests wait for lines whose back-invalidations were sent and whose acknowledges are held. V must leave within 20 cycles of the QUERY's acceptance, well before class 0's next token
+     - pass: 7 cycles in every entry. Fails with the waiter in entry 2 or 3 left out of the mark (248 cycles)
+   * - ``age_order``
+     - Tracker entry 8 allocated before entry 5, both unsent behind a low ``bi_ready``. Entry 8 must leave first
+     - pass: 8, then 5, 3 cycles apart. Fails with the pair (5, 8) recording entry 5 as the older one
 
 Results
 -------

@@ -30,7 +30,8 @@ plusargs = ["+test=reset_edges", "+test=replay_order", "+test=entry_class", "+te
 [[extra_bench]]
 top = "sf_class_stop_tb"
 files = ["tb/sf_tb_model.sv", "tests/sf_class_stop_tb.sv"]
-plusargs = ["+test=held_line_query", "+test=capped_shared_sets", "+test=free_send_token"]
+plusargs = ["+test=held_line_query", "+test=capped_shared_sets", "+test=free_send_token",
+            "+test=waiter_slots", "+test=age_order"]
 
 # Own behavioural models with plain overwrite
 [[macro]]

@@ -2,7 +2,7 @@
 
 CLASS_STOP_DIR ?= build/class_stop
 CLASS_STOP_JOBS ?= 4
-CLASS_STOP_TESTS ?= held_line_query capped_shared_sets free_send_token
+CLASS_STOP_TESTS ?= held_line_query capped_shared_sets free_send_token waiter_slots age_order
 
 CLASS_STOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLASS_STOP_SOURCES := tb/sf_tb_model.sv tests/sf_class_stop_tb.sv

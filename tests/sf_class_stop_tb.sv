@@ -185,6 +185,7 @@ module sf_class_stop_tb;
     logic [31:0]  stop_seen;
     logic         core_running;
     logic         stop_must_stay_low;
+    logic         bi_hold;
 
     // Random request stream
     logic        stream_on;
@@ -779,6 +780,9 @@ module sf_class_stop_tb;
             end
         end
 
+        // hold the back-invalidate port on request
+        bi_ready = !bi_hold;
+
         // present the next due acknowledge
         if (ack_taken) begin
             ack_presenting = 0;
@@ -889,6 +893,7 @@ module sf_class_stop_tb;
         stop_seen = '0;
         core_running = 0;
         stop_must_stay_low = 0;
+        bi_hold = 0;
         stream_on = 0;
         stream_tags = 20;
         stream_key_base = 0;
@@ -1237,6 +1242,311 @@ module sf_class_stop_tb;
         finish_run();
     endtask
 
+    // Waiter slots
+
+    // Hold back every acknowledge until release_acks
+    function automatic void hold_acks();
+        ack_delay = 1000000;
+    endfunction
+
+    function automatic void release_acks();
+        ack_delay = 4;
+        foreach (ack_queue[i]) ack_queue[i].due = cycle;
+    endfunction
+
+    // One parking position. QUERYs of lines whose back-invalidations were sent and whose
+    // acknowledges are held stay parked in entries 0 to position - 1, so the QUERY of V that
+    // parks next lands in entry position. V is a class 0 entry displaced right after a send
+    // that waited for class 0's token, so no token comes for about INTERVAL cycles.
+    task automatic waiter_slot(int position, int interval, output longint send_wait);
+        int          margin;
+        int          class0_set;
+        int          held_set;
+        int          key;
+        int          read;
+        int          waiter;
+        int          held_reads [3];
+        int          held_queries [3];
+        logic [35:0] held_lines [3];
+        logic [35:0] waited_line;
+        BiRecord     record;
+        BiRecord     reference;
+        BiRecord     waited_record;
+        longint      next_token;
+        margin = 2;
+        send_wait = -1;
+        class0_set = 72 + position;
+        held_set = 88 + position;
+        key = 100;
+        hold_acks();
+        stop_must_stay_low = 1;
+
+        // displace the held lines with class 1 reads
+        for (int i = 0; i < position; i++) begin
+            held_reads[i] = push_request(line_of(held_set, key++), READ_SHARED, 5'd1);
+            wait_response(held_reads[i]);
+            held_lines[i] = victim_of[held_reads[i]];
+            if (!displaced_of[held_reads[i]]) fail($sformatf("core 1's read of set %0d displaced nothing", held_set));
+            wait_sent(held_lines[i], 40, record);
+        end
+        if (position > 0)
+            $display("waiter_slots: slot %0d, class 1 back-invalidations of %0d held lines sent, acknowledges held",
+                     position, position);
+
+        // park one class 3 QUERY on each held line
+        for (int i = 0; i < position; i++) begin
+            held_queries[i] = push_request(held_lines[i], QUERY, 5'(3 + 4 * i));
+            wait_accept(held_queries[i], 40);
+        end
+        cycles(20);
+        for (int i = 0; i < position; i++) begin
+            if (!id_busy[held_queries[i]])
+                fail($sformatf("QUERY of held line %09h answered while its acknowledge is held", held_lines[i]));
+        end
+
+        // find a class 0 send that waited for its token
+        reference = null;
+        for (int attempt = 0; attempt < 3 && reference == null; attempt++) begin
+            read = push_request(line_of(class0_set, key++), READ_SHARED, 5'd0);
+            wait_response(read);
+            if (!displaced_of[read]) begin
+                fail($sformatf("core 0's read of set %0d displaced nothing", class0_set));
+                break;
+            end
+            wait_sent(victim_of[read], 2 * interval, record);
+            if (record == null) break;
+            if (record.sent - answer_cycle_of[read] > 16) reference = record;
+        end
+        if (reference == null) begin
+            fail($sformatf("slot %0d: no class 0 back-invalidation waited for its token", position));
+            release_acks();
+            return;
+        end
+        next_token = reference.sent + interval - margin;
+        $display("waiter_slots: slot %0d, class 0 token spent on cycle %0d, next one not before cycle %0d", position,
+                 reference.sent, next_token);
+
+        // displace V, which now waits for class 0's next token
+        read = push_request(line_of(class0_set, key++), READ_SHARED, 5'd0);
+        wait_response(read);
+        waited_line = victim_of[read];
+        if (!displaced_of[read]) fail("core 0's read of V displaced nothing");
+
+        // park the class 2 QUERY of V behind the held QUERYs
+        waiter = push_request(waited_line, QUERY, 5'd2);
+        wait_accept(waiter, 40);
+        $display("waiter_slots: slot %0d, V = %09h displaced, QUERY of V accepted on cycle %0d", position, waited_line,
+                 accept_cycle_of[waiter]);
+        if (sent_record_of(waited_line) != null)
+            fail($sformatf("slot %0d: V was sent before the QUERY of V was accepted", position));
+        if (accept_cycle_of[waiter] + 20 >= next_token)
+            fail($sformatf("slot %0d: QUERY of V accepted too close to class 0's next token", position));
+
+        // check that V leaves for the waiter, not for the next token
+        wait_sent(waited_line, 2 * interval, waited_record);
+        if (waited_record != null) begin
+            send_wait = waited_record.sent - accept_cycle_of[waiter];
+            $display("waiter_slots: slot %0d, V sent on cycle %0d", position, waited_record.sent);
+            if (send_wait > 20)
+                fail($sformatf("slot %0d: V was sent %0d cycles after the QUERY of V was accepted", position,
+                               send_wait));
+        end
+
+        // check that the held QUERYs stayed parked
+        for (int i = 0; i < position; i++) begin
+            if (!id_busy[held_queries[i]])
+                fail($sformatf("QUERY of held line %09h answered while its acknowledge is held", held_lines[i]));
+        end
+
+        // release the acknowledges and check the answers
+        release_acks();
+        wait_response(waiter, 1000);
+        for (int i = 0; i < position; i++) wait_response(held_queries[i], 1000);
+        wait_idle();
+        stop_must_stay_low = 0;
+        if (waited_record != null && answer_cycle_of[waiter] <= waited_record.freed_at)
+            fail($sformatf("slot %0d: QUERY of V answered on cycle %0d, before V's entry was freed", position,
+                           answer_cycle_of[waiter]));
+        for (int i = 0; i < position; i++) begin
+            record = sent_record_of(held_lines[i]);
+            if (record != null && answer_cycle_of[held_queries[i]] <= record.freed_at)
+                fail($sformatf("slot %0d: QUERY of held line %09h answered before its entry was freed", position,
+                               held_lines[i]));
+        end
+        $display("waiter_slots: slot %0d, every request answered by cycle %0d", position, cycle);
+    endtask
+
+    // A parked request that waits for an unsent class 0 entry lets class 0 send without a
+    // token, from whichever parking entry it sits in.
+    task automatic run_waiter_slots();
+        logic [31:0] bucket;
+        longint      send_wait;
+        max_cycles = 8000;
+        ack_delay = 4;
+        bucket = 32'h0000_01FF;
+        bring_up();
+
+        // fill the class 0 sets with class 1 lines and the held sets with class 2 lines
+        $display("waiter_slots: cores 1 and 2 fill sets 72 to 75 and 88 to 91");
+        for (int position = 0; position < 4; position++) begin
+            for (int t = 0; t < 16; t++) send(line_of(72 + position, t), READ_SHARED, 5'd1);
+            for (int t = 0; t < 16; t++) send(line_of(88 + position, t), READ_SHARED, 5'd2);
+        end
+        wait_idle();
+
+        // give class 0 one token every INTERVAL cycles
+        csr_set(BUCKET0, bucket);
+        $display("waiter_slots: BUCKET0 = %08h written, B response on cycle %0d", bucket, write_b_cycle);
+
+        // run each parking position
+        for (int position = 0; position < 4; position++) begin
+            waiter_slot(position, int'(bucket[7:0]), send_wait);
+            $display("FIGURE waiter_slot%0d_send_cycles %0d", position, send_wait);
+        end
+        finish_run();
+    endtask
+
+    // Age order
+
+    // Move the held acknowledges of one tracker index to the front of the queue, due now
+    function automatic void release_acks_of(int index);
+        acknowledge_t released [$];
+        for (int i = ack_queue.size() - 1; i >= 0; i--) begin
+            if (int'(ack_queue[i].id[5:0]) == index) begin
+                acknowledge_t ack;
+                ack = ack_queue[i];
+                ack.due = cycle;
+                ack_queue.delete(i);
+                released.push_front(ack);
+            end
+        end
+        ack_queue = {released, ack_queue};
+    endfunction
+
+    task automatic wait_freed(int index, int limit);
+        int waited;
+        waited = 0;
+        while (by_index[index] != null) begin
+            @(sampled);
+            if (++waited > limit) begin
+                fail($sformatf("tracker entry %0d not freed within %0d cycles", index, limit));
+                return;
+            end
+        end
+        cycles(2);
+    endtask
+
+    // Read one new line of the set as core 1 and return the class 1 line it displaced
+    task automatic displace_line(int set_index, inout int key, output logic [35:0] line);
+        int read;
+        read = push_request(line_of(set_index, key++), READ_SHARED, 5'd1);
+        wait_response(read);
+        line = victim_of[read];
+        if (!displaced_of[read]) fail($sformatf("core 1's read of set %0d displaced nothing", set_index));
+    endtask
+
+    function automatic logic port_holds(logic [35:0] line, int index);
+        return bi_valid && !bi_ready && bi_addr == line && int'(bi_id[5:0]) == index;
+    endfunction
+
+    // Entries 8 and 5 of one class wait unsent, 8 allocated first, and 8 must leave first.
+    // Entries 0 to 7 are sent with their acknowledges held. Entry 7 is then freed and taken
+    // again by F, which waits in the port while bi_ready is low, so that no pick is made.
+    // A takes entry 8, entry 5 is freed, and B takes entry 5.
+    task automatic run_age_order();
+        int          set_index;
+        int          key;
+        int          order [$];
+        logic [35:0] held_lines [8];
+        logic [35:0] port_line;
+        logic [35:0] older_line;
+        logic [35:0] newer_line;
+        logic [35:0] sent_lines [$];
+        longint      sent_cycles [$];
+        BiRecord     record;
+        max_cycles = 3000;
+        ack_delay = 4;
+        bring_up();
+
+        // fill set 72 with class 1 lines
+        set_index = 72;
+        $display("age_order: core 1 reads 16 new lines of set %0d", set_index);
+        for (int t = 0; t < 16; t++) send(line_of(set_index, t), READ_SHARED, 5'd1);
+        wait_idle();
+
+        // send entries 0 to 7 and hold their acknowledges
+        hold_acks();
+        key = 100;
+        for (int i = 0; i < 8; i++) begin
+            displace_line(set_index, key, held_lines[i]);
+            wait_sent(held_lines[i], 40, record);
+            if (record != null && int'(record.id[5:0]) != i)
+                fail($sformatf("back-invalidation of %09h took index %0d, expected %0d", held_lines[i],
+                               record.id[5:0], i));
+        end
+        $display("age_order: entries 0 to 7 sent by cycle %0d, acknowledges held", cycle);
+
+        // free entry 7 and park its next owner F in the port
+        release_acks_of(7);
+        wait_freed(7, 40);
+        bi_hold = 1;
+        displace_line(set_index, key, port_line);
+        cycles(4);
+        if (!port_holds(port_line, 7))
+            fail($sformatf("port holds valid %0d id %02h line %09h, expected F = %09h at index 7", bi_valid, bi_id,
+                           bi_addr, port_line));
+        $display("age_order: bi_ready low, F = %09h waits in the port as index 7 on cycle %0d", port_line, cycle);
+
+        // allocate A into entry 8
+        displace_line(set_index, key, older_line);
+        $display("age_order: A = %09h displaced on cycle %0d", older_line, cycle);
+
+        // free entry 5 and allocate B into it
+        release_acks_of(5);
+        wait_freed(5, 40);
+        $display("age_order: entry 5 freed by cycle %0d", cycle);
+        displace_line(set_index, key, newer_line);
+        $display("age_order: B = %09h displaced on cycle %0d", newer_line, cycle);
+        cycles(4);
+        if (!port_holds(port_line, 7)) fail("F left the port while bi_ready was low");
+        if (sent_record_of(older_line) != null || sent_record_of(newer_line) != null)
+            fail("A or B was sent while bi_ready was low");
+
+        // raise bi_ready and note the indices in send order
+        bi_hold = 0;
+        for (int waited = 0; waited < 60 && order.size() < 3; waited++) begin
+            @(sampled);
+            if (bi_valid && bi_ready) begin
+                order.push_back(int'(bi_id[5:0]));
+                sent_lines.push_back(bi_addr);
+                sent_cycles.push_back(cycle);
+                $display("age_order: index %0d line %09h sent on cycle %0d", bi_id[5:0], bi_addr, cycle);
+            end
+        end
+
+        // check F, then A from entry 8, then B from entry 5
+        if (order.size() != 3) begin
+            fail($sformatf("%0d back-invalidations within 60 cycles of bi_ready rising, expected 3", order.size()));
+        end else begin
+            $display("FIGURE age_order_first_index %0d", order[1]);
+            $display("FIGURE age_order_second_index %0d", order[2]);
+            $display("FIGURE age_order_send_gap_cycles %0d", sent_cycles[2] - sent_cycles[1]);
+            if (order[0] != 7 || sent_lines[0] != port_line)
+                fail($sformatf("index %0d line %09h sent first, expected F from index 7", order[0], sent_lines[0]));
+            if (sent_lines[1] == newer_line)
+                fail($sformatf("B = %09h left ahead of A = %09h, though A was allocated first", newer_line, older_line));
+            else if (sent_lines[1] != older_line || sent_lines[2] != newer_line)
+                fail($sformatf("lines %09h then %09h sent after F, expected A = %09h then B = %09h", sent_lines[1],
+                               sent_lines[2], older_line, newer_line));
+            if (order[1] != 8 || order[2] != 5)
+                fail($sformatf("indices %0d then %0d sent after F, expected 8 then 5", order[1], order[2]));
+        end
+
+        // release every acknowledge and drain
+        release_acks();
+        finish_run();
+    endtask
+
     // Capped class in shared sets
 
     // Run one seed: fill 32 sets with class 1 to 3 lines, then run the random stream with the
@@ -1369,6 +1679,8 @@ module sf_class_stop_tb;
             "held_line_query": run_held_line_query();
             "free_send_token": run_free_send_token();
             "capped_shared_sets": run_capped_shared_sets();
+            "waiter_slots": run_waiter_slots();
+            "age_order": run_age_order();
             default: known = 0;
         endcase
         if (!known) begin

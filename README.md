@@ -76,7 +76,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make ci` | The test command that CI runs: sign-off of lock, design, bench, mutants and coverage, the four-state and SRAM clock gate checks, and the flow through placement with its own checks and `signoff run --early`, side by side on 15 cores. The flow runs as the variant `ci`, whose global placement is neither timing- nor routability-driven, since no CI check judges timing or congestion; each step's log is in `build/ci` |
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
 | `make review` | Builds the directed review-case bench and runs its ten runs, among them `capped_class`, `capped_ignore` and `behind_s3` for the class stop and four runs written for surviving mutants |
-| `make class-stop` | Builds the directed bench for requests to lines held for a throttled class and runs its three runs |
+| `make class-stop` | Builds the directed bench for requests to lines held for a throttled class and runs its five runs |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make report-place` | Timing, size and threshold-voltage share of the placed design |

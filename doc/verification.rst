@@ -105,8 +105,8 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
      - A send made for a waiting request with the bucket empty, then two class 0 entries with no request waiting, which must leave one token interval apart
      - pass: 255 cycles between them. Fails on a copy whose send without a token takes one (32 cycles)
    * - ``waiter_slots``
-     - For each parking entry p from 0 to 3, one QUERY waits for an unsent class 0 entry V in entry p, below it requests wait for lines whose back-invalidations were sent and whose acknowledges are held. V must leave within 20 cycles of the QUERY's acceptance, well before class 0's next token
-     - pass: 7 cycles in every entry. Fails with the waiter in entry 2 or 3 left out of the mark (248 cycles)
+     - For each tracker index j from 0 to 31 and each parking entry p from 0 to 3, one QUERY in entry p waits for an unsent class 0 entry V at index j (``BUCKET0`` at interval 100 and depth 1, token spent), and the entries below it wait for lines whose back-invalidations were sent and whose acknowledges are held. V must leave within 20 cycles of the QUERY's acceptance, before class 0's next token
+     - pass: 7 cycles in all 128 cases. Fails when the waiter in entry 2 on index 19 is left out of the mark (90 cycles), and when the waiter in entry 2 or 3 is left out for every index
    * - ``age_order``
      - Tracker entry 8 allocated before entry 5, both unsent behind a low ``bi_ready``. Entry 8 must leave first
      - pass: 8, then 5, 3 cycles apart. Fails with the pair (5, 8) recording entry 5 as the older one

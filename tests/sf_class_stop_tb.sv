@@ -362,13 +362,12 @@ module sf_class_stop_tb;
         end
     endtask
 
+    // Search from the newest record, since the list grows through a run
     function automatic BiRecord sent_record_of(logic [35:0] addr);
-        BiRecord found;
-        found = null;
-        foreach (sent_records[i]) begin
-            if (sent_records[i].addr == addr) found = sent_records[i];
+        for (int i = sent_records.size() - 1; i >= 0; i--) begin
+            if (sent_records[i].addr == addr) return sent_records[i];
         end
-        return found;
+        return null;
     endfunction
 
     task automatic wait_sent(logic [35:0] addr, int limit, output BiRecord record);
@@ -1254,108 +1253,134 @@ module sf_class_stop_tb;
         foreach (ack_queue[i]) ack_queue[i].due = cycle;
     endfunction
 
-    // One parking position. QUERYs of lines whose back-invalidations were sent and whose
-    // acknowledges are held stay parked in entries 0 to position - 1, so the QUERY of V that
-    // parks next lands in entry position. V is a class 0 entry displaced right after a send
-    // that waited for class 0's token, so no token comes for about INTERVAL cycles.
-    task automatic waiter_slot(int position, int interval, output longint send_wait);
+    // Wait until every request is answered and every displaced line has left on the port
+    task automatic wait_sends(int limit);
+        int waited;
+        waited = 0;
+        while (request_queue.size() > 0 || presenting || live_order.size() > 0 || expected.size() > 0
+               || observed.size() > 0) begin
+            @(sampled);
+            if (++waited > limit) begin
+                fail($sformatf("%0d requests and %0d back-invalidations still outstanding after %0d cycles",
+                               live_order.size(), expected.size(), limit));
+                return;
+            end
+        end
+    endtask
+
+    // One case of the sweep. Class 1 lines sent with their acknowledges held fill every tracker
+    // index below the given one, so that the next entry takes it, and give QUERYs that stay in
+    // parking entries 0 to position - 1. A class 0 displacement U spends the token on the given
+    // index and is freed again, then V takes the index and waits for the next token. The QUERY
+    // of V parks in entry position and is the only request that waits for an unsent entry.
+    task automatic waiter_case(int index, int position, int interval, inout int key, output longint send_wait);
         int          margin;
-        int          class0_set;
-        int          held_set;
-        int          key;
+        int          top;
         int          read;
         int          waiter;
-        int          held_reads [3];
+        int          held_indices [$];
         int          held_queries [3];
         logic [35:0] held_lines [3];
         logic [35:0] waited_line;
+        string       name;
         BiRecord     record;
         BiRecord     reference;
         BiRecord     waited_record;
         longint      next_token;
         margin = 2;
         send_wait = -1;
-        class0_set = 72 + position;
-        held_set = 88 + position;
-        key = 100;
+        name = $sformatf("index %0d, parking entry %0d", index, position);
         hold_acks();
-        stop_must_stay_low = 1;
 
-        // displace the held lines with class 1 reads
-        for (int i = 0; i < position; i++) begin
-            held_reads[i] = push_request(line_of(held_set, key++), READ_SHARED, 5'd1);
-            wait_response(held_reads[i]);
-            held_lines[i] = victim_of[held_reads[i]];
-            if (!displaced_of[held_reads[i]]) fail($sformatf("core 1's read of set %0d displaced nothing", held_set));
-            wait_sent(held_lines[i], 40, record);
+        // allocate every index up to top with class 1 lines
+        top = index >= position ? index - 1 : position;
+        for (int i = 0; i <= top; i++) void'(push_request(line_of(88 + i % 2, key++), READ_SHARED, 5'd1));
+        wait_sends(40 * (top + 2));
+        for (int i = 0; i < 64; i++) begin
+            if ((by_index[i] != null) != (i <= top))
+                fail($sformatf("%s: tracker index %0d is %0s, expected %0s", name, i,
+                               by_index[i] != null ? "held" : "free", i <= top ? "held" : "free"));
         end
-        if (position > 0)
-            $display("waiter_slots: slot %0d, class 1 back-invalidations of %0d held lines sent, acknowledges held",
-                     position, position);
 
-        // park one class 3 QUERY on each held line
+        // free the index again if the QUERYs need held lines above it
+        if (index <= top) begin
+            release_acks_of(index);
+            wait_freed(index, 40);
+        end
+
+        // park one class 3 QUERY on each of the lowest held lines
+        for (int i = 0; i <= top && held_indices.size() < position; i++) begin
+            if (i != index) held_indices.push_back(i);
+        end
         for (int i = 0; i < position; i++) begin
+            held_lines[i] = by_index[held_indices[i]].addr;
             held_queries[i] = push_request(held_lines[i], QUERY, 5'(3 + 4 * i));
             wait_accept(held_queries[i], 40);
         end
-        cycles(20);
+        cycles(10);
         for (int i = 0; i < position; i++) begin
             if (!id_busy[held_queries[i]])
-                fail($sformatf("QUERY of held line %09h answered while its acknowledge is held", held_lines[i]));
+                fail($sformatf("%s: QUERY of held line %09h answered while its acknowledge is held", name,
+                               held_lines[i]));
         end
+        stop_must_stay_low = 1;
 
-        // find a class 0 send that waited for its token
+        // find a U whose send waited for class 0's token, freeing the index after each U
         reference = null;
         for (int attempt = 0; attempt < 3 && reference == null; attempt++) begin
-            read = push_request(line_of(class0_set, key++), READ_SHARED, 5'd0);
+            read = push_request(line_of(72, key++), READ_SHARED, 5'd0);
             wait_response(read);
             if (!displaced_of[read]) begin
-                fail($sformatf("core 0's read of set %0d displaced nothing", class0_set));
+                fail($sformatf("%s: core 0's read of set 72 displaced nothing", name));
                 break;
             end
             wait_sent(victim_of[read], 2 * interval, record);
             if (record == null) break;
+            if (int'(record.id[5:0]) != index)
+                fail($sformatf("%s: U took tracker index %0d", name, record.id[5:0]));
             if (record.sent - answer_cycle_of[read] > 16) reference = record;
+            release_acks_of(index);
+            wait_freed(index, 40);
         end
         if (reference == null) begin
-            fail($sformatf("slot %0d: no class 0 back-invalidation waited for its token", position));
+            fail($sformatf("%s: no class 0 back-invalidation waited for its token", name));
             release_acks();
+            wait_idle();
+            stop_must_stay_low = 0;
             return;
         end
         next_token = reference.sent + interval - margin;
-        $display("waiter_slots: slot %0d, class 0 token spent on cycle %0d, next one not before cycle %0d", position,
-                 reference.sent, next_token);
 
-        // displace V, which now waits for class 0's next token
-        read = push_request(line_of(class0_set, key++), READ_SHARED, 5'd0);
+        // displace V into the index, where it waits for class 0's next token
+        read = push_request(line_of(72, key++), READ_SHARED, 5'd0);
         wait_response(read);
         waited_line = victim_of[read];
-        if (!displaced_of[read]) fail("core 0's read of V displaced nothing");
+        if (!displaced_of[read]) fail($sformatf("%s: core 0's read of V displaced nothing", name));
 
         // park the class 2 QUERY of V behind the held QUERYs
         waiter = push_request(waited_line, QUERY, 5'd2);
         wait_accept(waiter, 40);
-        $display("waiter_slots: slot %0d, V = %09h displaced, QUERY of V accepted on cycle %0d", position, waited_line,
-                 accept_cycle_of[waiter]);
         if (sent_record_of(waited_line) != null)
-            fail($sformatf("slot %0d: V was sent before the QUERY of V was accepted", position));
+            fail($sformatf("%s: V was sent before the QUERY of V was accepted", name));
         if (accept_cycle_of[waiter] + 20 >= next_token)
-            fail($sformatf("slot %0d: QUERY of V accepted too close to class 0's next token", position));
+            fail($sformatf("%s: QUERY of V accepted on cycle %0d, too close to class 0's next token on cycle %0d", name,
+                           accept_cycle_of[waiter], next_token));
 
-        // check that V leaves for the waiter, not for the next token
+        // check that V leaves from the index for the waiter, not for the next token
         wait_sent(waited_line, 2 * interval, waited_record);
         if (waited_record != null) begin
             send_wait = waited_record.sent - accept_cycle_of[waiter];
-            $display("waiter_slots: slot %0d, V sent on cycle %0d", position, waited_record.sent);
+            if (int'(waited_record.id[5:0]) != index)
+                fail($sformatf("%s: V took tracker index %0d", name, waited_record.id[5:0]));
             if (send_wait > 20)
-                fail($sformatf("slot %0d: V was sent %0d cycles after the QUERY of V was accepted", position,
-                               send_wait));
+                fail($sformatf("%s: V was sent %0d cycles after the QUERY of V was accepted", name, send_wait));
         end
 
         // check that the held QUERYs stayed parked
         for (int i = 0; i < position; i++) begin
             if (!id_busy[held_queries[i]])
-                fail($sformatf("QUERY of held line %09h answered while its acknowledge is held", held_lines[i]));
+                fail($sformatf("%s: QUERY of held line %09h answered while its acknowledge is held", name,
+                               held_lines[i]));
         end
 
         // release the acknowledges and check the answers
@@ -1365,32 +1390,40 @@ module sf_class_stop_tb;
         wait_idle();
         stop_must_stay_low = 0;
         if (waited_record != null && answer_cycle_of[waiter] <= waited_record.freed_at)
-            fail($sformatf("slot %0d: QUERY of V answered on cycle %0d, before V's entry was freed", position,
+            fail($sformatf("%s: QUERY of V answered on cycle %0d, before V's entry was freed", name,
                            answer_cycle_of[waiter]));
         for (int i = 0; i < position; i++) begin
             record = sent_record_of(held_lines[i]);
             if (record != null && answer_cycle_of[held_queries[i]] <= record.freed_at)
-                fail($sformatf("slot %0d: QUERY of held line %09h answered before its entry was freed", position,
+                fail($sformatf("%s: QUERY of held line %09h answered before its entry was freed", name,
                                held_lines[i]));
         end
-        $display("waiter_slots: slot %0d, every request answered by cycle %0d", position, cycle);
     endtask
 
     // A parked request that waits for an unsent class 0 entry lets class 0 send without a
-    // token, from whichever parking entry it sits in.
+    // token, whichever tracker index the entry has and whichever parking entry the request
+    // sits in. Each of the 32 indices is run with the QUERY in each of the 4 parking entries.
     task automatic run_waiter_slots();
         logic [31:0] bucket;
+        int          interval;
+        int          key;
         longint      send_wait;
-        max_cycles = 8000;
+        longint      fastest;
+        longint      slowest;
+        longint      worst;
+        max_cycles = 60000;
         ack_delay = 4;
-        bucket = 32'h0000_01FF;
+        bucket = 32'h0000_0164;
+        interval = int'(bucket[7:0]);
+        worst = -1;
         bring_up();
 
-        // fill the class 0 sets with class 1 lines and the held sets with class 2 lines
-        $display("waiter_slots: cores 1 and 2 fill sets 72 to 75 and 88 to 91");
-        for (int position = 0; position < 4; position++) begin
-            for (int t = 0; t < 16; t++) send(line_of(72 + position, t), READ_SHARED, 5'd1);
-            for (int t = 0; t < 16; t++) send(line_of(88 + position, t), READ_SHARED, 5'd2);
+        // fill the class 1 sets and the class 0 set with class 1 lines
+        $display("waiter_slots: core 1 fills sets 72, 88 and 89");
+        for (int t = 0; t < 16; t++) begin
+            send(line_of(72, t), READ_SHARED, 5'd1);
+            send(line_of(88, t), READ_SHARED, 5'd1);
+            send(line_of(89, t), READ_SHARED, 5'd1);
         end
         wait_idle();
 
@@ -1398,11 +1431,21 @@ module sf_class_stop_tb;
         csr_set(BUCKET0, bucket);
         $display("waiter_slots: BUCKET0 = %08h written, B response on cycle %0d", bucket, write_b_cycle);
 
-        // run each parking position
-        for (int position = 0; position < 4; position++) begin
-            waiter_slot(position, int'(bucket[7:0]), send_wait);
-            $display("FIGURE waiter_slot%0d_send_cycles %0d", position, send_wait);
+        // sweep the tracker indices and the parking entries
+        key = 100;
+        for (int index = 0; index < DEPTH; index++) begin
+            fastest = -1;
+            slowest = -1;
+            for (int position = 0; position < 4; position++) begin
+                waiter_case(index, position, interval, key, send_wait);
+                if (send_wait >= 0 && (fastest < 0 || send_wait < fastest)) fastest = send_wait;
+                if (send_wait > slowest) slowest = send_wait;
+            end
+            if (slowest > worst) worst = slowest;
+            $display("waiter_slots: tracker index %0d done by cycle %0d, V sent %0d to %0d cycles after its QUERY",
+                     index, cycle, fastest, slowest);
         end
+        $display("FIGURE waiter_slots_worst_send_cycles %0d", worst);
         finish_run();
     endtask
 

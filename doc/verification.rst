@@ -157,7 +157,7 @@ Results
 Mutants
 -------
 
-The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit 3db921d the design's own bench catches 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85%). Four runs of the review bench were written for mutants that it leaves. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then in the sign-off run. The numbers are those of the sign-off's mutant list.
+The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit f1680d3 the design's own bench catches 25 of 30 mutants (83.3%) and 17 of 20 in control logic (85%). Four runs of the review bench and two of the class stop bench were written for mutants that it leaves. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list.
 
 .. list-table::
    :header-rows: 1
@@ -168,9 +168,15 @@ The sign-off mutant run draws its mutants from the text of each expression, so a
    * - 0: a re-park of parking entry 2 keeps its old ``park_wait_free`` (``rtl/sf_issue.sv``, ``update_wait_free``)
      - ``repark_held``
      - R, which first waited behind the older read of its line, parks again in entry 2 on its displaced line without waiting for the line's tracker entry. Nothing wakes it, so it is never answered
-   * - 17: ``park_wait_leave`` of parking entry 3 held at 1 (``rtl/sf_issue.sv``)
+   * - 17: parking entry 2 left out of the mark of tracker entry 19 (``rtl/sf_issue.sv``, ``entry_waited``)
+     - ``waiter_slots``
+     - A QUERY in parking entry 2 that waits for the unsent class 0 entry at index 19 does not let class 0 send, so V leaves with the next token, 90 cycles after the QUERY instead of 7
+   * - 18: ``park_wait_leave`` of parking entry 3 held at 1 (``rtl/sf_issue.sv``)
      - ``park_wake``
      - The youngest parked read is looked up again when the first read takes effect. That spare lookup takes the QUERY's slot, which is answered 6 cycles after the read instead of 4
+   * - 27: tracker entry 5 recorded as older than entry 8 when it is allocated after it (``rtl/sf_bi_release.sv``)
+     - ``age_order``
+     - Entry 5 leaves ahead of entry 8 of the same class, which was allocated first
    * - 90: bit 0 of class 3's halving count cleared on every counted hit that does not saturate (``rtl/sf_monitor.sv``)
      - ``halving_class3``
      - ``MON_HALVINGS`` reads 0 instead of 0x01000000 after the hits that follow the halving. One saturation is enough to show it
@@ -178,17 +184,18 @@ The sign-off mutant run draws its mutants from the text of each expression, so a
      - ``early_ack``
      - The acknowledge that arrives ahead of the back-invalidation is credited to the entry instead of being dropped, so ``ACK_DROPS`` does not count it
 
+The own bench's 83.3% is below the 85% that binds at a release. The draw of commit 3db921d gave it 86.7%, and the new expressions of the back-invalidation release changed the draw. The locked bench cannot take new runs, so the next release's ``signoff run --release`` is expected to fail on this figure unless the draw changes again.
+
 The run ``repark_held`` was rewritten for the class stop. Before it, a class at its cap parked its hits as well, and the run parked a read of a present line on the cap and displaced that line while the read waited. Now a read waits for a tracker entry only when it misses in a full set, and every later request to its line parks behind it. Its line therefore cannot enter the tracker while it waits, and a read whose first wait is for a tracker entry never meets its line in the tracker when it replays. The run now re-parks a read whose first wait was behind an older read of its line, and that older read is the one cancelled at its cap. Replays go ahead of the request queue, so the miss that displaces the line can issue between the two reads only while another replay is still in flight. The read of Y provides that replay, because it is cancelled in S3 and stays in flight until then.
 
-Three survivors change nothing that the ports can show under any stimulus, and no run is written for them:
+Two survivors change nothing that the ports can show under any stimulus, and no run is written for them:
 
 * Number 2, the inverted compare in the monitor's ``init_write``, clears the shadow words on steps 64 to 255 of the initialization walk instead of steps 0 to 63. Every word is still written with the same value before the walk ends, and the monitor macros are read only by lookups, which start after ``STATUS.INIT_DONE``.
-* Number 26, the reset value of ``lower_first`` for tracker entries 5 and 8, is read only while both entries wait to be sent. Both must then have been allocated since the reset, and each allocation writes the bit, so the reset value never reaches the release arbiter.
 * Number 98 sets the reset value of ``s4_waited`` in ``sf_issue`` to 1. That register is read only together with ``s4_valid``, which is reset to 0 and rises on the same edge that loads ``s4_waited``, so the reset value never reaches the S2 cancel. The prover did not settle it in its time. The run ``behind_s3`` fails on a copy of the RTL in which ``s4_waited`` never rises, applied by hand.
 
-A testbench assertion on internal state can't stand in for these three. The sign-off simulates each mutant on a flattened netlist that keeps no RTL hierarchy, and its bench rules keep a bench from reaching inside ``dut``.
+A testbench assertion on internal state can't stand in for these two. The sign-off simulates each mutant on a flattened netlist that keeps no RTL hierarchy, and its bench rules keep a bench from reaching inside ``dut``.
 
-With the four runs in the extra bench, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 3db921d with the runs of this change caught 28 of 30 mutants (93.3%) and 19 of 20 in control logic (95%), with 99.8% of lines and 98.9% of branches covered. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass. The whole sign-off run of run 008 (``make signoff`` at commit ``ab41c17``) and ``make ci-signoff`` at commit ``0eaf218``, both before the class stop, caught 26 of 30 mutants (86.7%) and 19 of 20 in control logic (95%).
+With both extra benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit f1680d3 caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
 
 Own checks
 ----------

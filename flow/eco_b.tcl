@@ -301,9 +301,31 @@ puts "sf: eco_b routes $lost more nets that lost their wires, [llength $rerouted
 # A net without guides would be left out of the routing window.
 set names [open $::env(ECO_NETS_FILE) w]
 set guides [open $::env(ECO_GUIDE_FILE) w]
+set margin [$block micronsToDbu 1.0]
 foreach net $rerouted {
+    # Guide a net that lost its wires after the global route over its pins' box
+    # on M1 to M4. In run 034 a Vt swap left net24329 with neither wires nor
+    # guides, and its route stopped the check round.
     if {[llength [$net getGuides]] == 0} {
-        puts "sf: eco_b finds no guides on [$net getName]"
+        set x1 1e12
+        set y1 1e12
+        set x2 -1e12
+        set y2 -1e12
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        set x1 [expr {max(0, int($x1) - $margin)}]
+        set y1 [expr {max(0, int($y1) - $margin)}]
+        set x2 [expr {int($x2) + $margin}]
+        set y2 [expr {int($y2) + $margin}]
+        foreach {layer via_layer to_term} {M1 M2 1 M2 M3 0 M3 M4 0 M4 M4 0} {
+            puts $guides [list [$net getName] $layer $x1 $y1 $x2 $y2 $via_layer 0 $to_term]
+        }
+        puts "sf: eco_b guides [$net getName] over its pins' box, it has no global route"
     }
     puts $names [$net getName]
     foreach guide [$net getGuides] {

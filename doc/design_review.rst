@@ -323,9 +323,9 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
      - The per-class urgent bit was a 32-input AND-OR in front of the oldest-entry arbiter and the pick, three gate levels more on that path by a synthesis of the release alone.
      - low
      - The urgent bits are registers. A bit outlives its entry's pick by one cycle, while the port is still busy with that entry, so it cannot release another one.
-     - ``make bench``, ``make review`` and ``make class-stop`` pass; closing run 034 times the change
+     - ``make bench``, ``make review`` and ``make class-stop`` pass. Closing run 034: the worst path after the tree stage's repair ends at ``u_bi_release.take[2]`` (+20.3 ps), and the five worst setup misses of the sign-off end at ``u_issue.park_line``
    * - 57
      - The change had no review row, no sentence in the plan's RTL freeze and no timing run.
      - low
      - Rows 54 to 57, the plan's section RTL freeze, and closing run 034.
-     - Run 034
+     - Run 034 (record ``runs/034-closing-run.rst``)

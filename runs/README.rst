@@ -435,3 +435,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 
      - 
      - 033-regional-balance-trial.rst
+   * - 034
+     - 5d7c9bf; revision B's ECO on acc8567
+     - empty build folder to GDS, timing ECO to its fourth pass (the fifth stopped on RSZ-0074), revision B's ECO, sign-off of both revisions: routing and slack fail on revision A
+     - -18.8 (sign-off, ``func`` at SS)
+     - -209.8
+     - +1.8
+     - 0
+     - 5 router markers on M3 (revision A); DRC and LVS pass
+     - 79,095
+     - 11,237
+     - 034-closing-run.rst

@@ -2,68 +2,68 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Routed layout of revision A](runs/024-routed.png)
+![Routed layout of revision A](runs/034-routed.png)
 
-The picture is the flow's final routing image of run 024's closed layout of revision A, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
+The picture is the final routing image of run 034's revision A after its timing ECO, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
 
 ## Status
 
-**Release 1.0** (commit 8cd1b0a, run 025) is the signed-off state: **revision A: SIGNOFF PASS** and **revision B: SIGNOFF PASS**, and `signoff run --release` passed on both configurations. The table below gives its figures.
+**Release 1.0** (commit 8cd1b0a, run 025) is the last signed-off state: revision A and revision B gave SIGNOFF PASS, and `signoff run --release` passed on both configurations. Its figures are in the records of runs 024 and 025.
 
-**Release 1.1 is not closed.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates), because the kit's SRAM Liberty charges every clock edge and most macros are idle in most cycles. The goal is at most 150 mW in both revisions on the same workload. The power goal is met on every routed layout so far, but no layout of release 1.1 has closed setup, so none has been signed off.
+**The current design is not signed off.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates), and a class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries (plan, section Eviction tracker and release). Run 034 built it from an empty build folder of a clean clone (commit 5d7c9bf; revision B's ECO fixed in commit acc8567; record `runs/034-closing-run.rst`). The timing ECO's fifth pass stopped with an error of the repair (RSZ-0074), so the sign-off judged its fourth pass, and revision B's ECO was run again after its fix. The verdicts:
 
-| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026) | Release 1.1 (run 028) | Release 1.1 (run 032) |
-| --- | --- | --- | --- |
-| Stated macro power | 102.00 mW | 102.00 mW | 102.00 mW |
-| Macro Liberty internal power | 53.44 mW | 18.45 mW | 18.45 mW |
-| Macro Liberty switching and leakage | 3.31 mW | 3.10 mW | 3.07 mW |
-| Clock network | 4.95 mW | 5.00 mW | 5.03 mW |
-| Registers | 5.37 mW | 5.23 mW | 5.22 mW |
-| Combinational logic | 9.10 mW | 8.14 mW | 8.15 mW |
-| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.92 mW (after the ECO: 142.02 mW) | 141.93 mW |
+- `SIGNOFF FAIL sf_slice (not signed off): 26 passed; failed: routing, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- `SIGNOFF FAIL sf_slice_eco (not signed off): 27 passed; failed: routing, slack; not applicable: antenna, rebuilt, levels, faults, record`. Revision B keeps revision A's paths and wires outside its 92 rerouted nets, and with them both failures.
 
-All three columns are the routed layouts before the timing ECO, read by `signoff run signoff/sf_slice.toml --only power -D variant=base` and split by `scripts/power_parts.py`. The tag and rank macros now draw 1.014 mW of internal power each (41.7% of release 1.0's 2.431 mW, the share of cycles in which they are enabled) and the monitor macros 0.052 mW (2.1%). The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
+Every failure is now a row of `signoff/pending`. Both runs were made before those rows were written and were not repeated.
 
-Two closing runs have been made from an empty build folder of a clean clone:
+| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026, before its ECO) | Run 034, revision A after its ECO |
+| --- | --- | --- |
+| Stated macro power | 102.00 mW | 102.00 mW |
+| Macro Liberty internal power | 53.44 mW | 18.45 mW |
+| Macro Liberty switching and leakage | 3.31 mW | 3.13 mW |
+| Clock network | 4.95 mW | 4.74 mW |
+| Registers | 5.37 mW | 5.27 mW |
+| Combinational logic | 9.10 mW | 7.45 mW |
+| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.04 mW |
 
-- **Run 028** (commit 63e7408, record `runs/028-closing-run.rst`) fed each SRAM gate from a tap, which clocked the SRAMs about 25 ps late. Its sign-off failed on both revisions: `SIGNOFF FAIL sf_slice: 22 passed; failed: routing, drc, lvs, slack, clocks, electrical` and `SIGNOFF FAIL sf_slice_eco: 23 passed`, with setup -49.6 ps in `func` after its ECO, one short from an ECO route session, 5 `SE` pins of the `scan_en` tree at up to 332.1 ps, and 64.7 ps of clock slew at 2 register clock pins.
-- **Run 032** (commit 0656fa3, record `runs/032-closing-run.rst`) feeds each SRAM gate from the trunk driver above its tap, keeps ungated leaf buffers within 50 um and gives `scan_en` no setup budget in the flow's mode. It reached the GDS in 1 h 19 min with no routing violation, but its layout starts the ECO at -60.4 ps in `func` on 621 endpoints, and the ECO's first pass, which claimed +6.5 ps, left -62.0 ps. The router then stopped in the fourth pass (a C++ exception), so no sign-off ran.
+The parts are split by `scripts/power_parts.py` from the sign-off runs' folders. The tag and rank macros draw 1.014 mW of internal power each and the monitor macros 0.052 mW, the share of cycles in which they are enabled. The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
 
-What is open in release 1.1:
+What is open:
 
-- **Setup.** The worst paths run from the issue decision of `sf_issue` through a few long nets to the tracker entries, the park registers and the response queue (621 endpoints in run 032). Each repair, after global route and in the ECO, judges its new cells too kindly: on run 032's database after global route a fresh global route reads -35.8 ps where the flow's repair had ended at -12.8 ps, a repair on it claims +8.7 ps and the next fresh route reads -53.8 ps. Giving the ECO's new nets placement estimates (run 031) was stopped by the router (GRT-0703). Balancing the regional clocks (run 033) helped the internal paths but cost the west port outputs more. The likely fix is in the logic: copies of the issue decision's registers near its far loads, which is an RTL change and needs a fresh review and a new RTL freeze.
-- **Sign-off.** Run 032 has no sign-off verdict, so run 028's verdicts above are the latest for release 1.1. Release 1.1 is therefore not marked, and `signoff run --release` was not run on it.
+- **Setup.** Revision A misses setup in `func` at SS by 18.8 ps on 16 of 24,691 endpoints, from `alloc_line[0]` through the park decision of `sf_issue` into `u_issue.park_line`. The routed layout entered the ECO at -17.7 ps, and the ECO's first pass made it -58.8 ps: its slew repair used the weak `HB*xp67` hold buffers, which the ECO allows for its hold repair, as repeaters on long wires, judged without parasitics. The fourth pass brought it back to -18.8 ps, and the fifth stopped on RSZ-0074.
+- **Routing.** Five router markers on M3 between `_009768_` and the clock net `sf_clock_gate_87_out`, left by the ECO's fourth pass. Its check rounds hold clock nets, so they did not route it again. The kit's DRC and LVS passed.
+- **Class cap with requests behind.** A read of a throttled class that waits for its class cap, with requests of other classes to its line parked behind it, still holds those requests until the class's next token (design review row 54). Such a read exists only when presented against `req_stop` or within three edges of a class map write. The locked testbench's run `throttle` requires this behaviour.
+- **Mutants at a release.** The own bench alone catches 25 of 30 mutants of the current draw (83.3%), under the 85% that binds at a release, since the new expressions changed the draw. With the extra benches the sign-off counts 96.7%.
 - **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
-- **SLVT share, insertion delay, own checks.** Not measured on run 032, since its ECO did not finish. Run 028 gave 11.2% SLVT (release 1.0: 8.3%) and 307.7 ps on `clk` (287.9 ps).
+- `signoff run --release` was not run, and nothing is marked as a release.
 
-| Target | Specification | Release 1.0, revision A, runs 024 and 025 | Release 1.0, revision B, runs 024 and 025 |
+| Target | Specification | Run 034, revision A | Run 034, revision B |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +11.7 ps in `func` at SS: pass (sign-off) | +11.7 ps in `func` at SS, with the revision B port budgets: pass (sign-off) |
-| Hold | at SS, TT and FF in every mode | +9.9 ps at FF: pass (sign-off) | +10.0 ps at FF: pass (sign-off) |
-| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 287.9 ps on clk, 292.2 ps on ctl_clk at SS (`make clock-report-final`) | 288.0 ps on clk at SS, revision A's tree (`make clock-report-b`) |
-| Port registers | within 55.6 ps of the mean arrival on clk | 48.6 ps at SS (`make clock-report-final`); passed by the sign-off command | 48.7 ps at SS (`make clock-report-b`) |
-| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 48.3 ps (sign-off) | pass, 48.5 ps (sign-off) |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | -18.8 ps in `func` at SS on 16 endpoints: miss (sign-off); TT +202.0 ps, FF +266.9 ps | -18.8 ps in `func` at SS on 16 endpoints, the same paths: miss (sign-off) |
+| Hold | at SS, TT and FF in every mode | +1.8 ps, shift at SS: pass (sign-off) | +1.5 ps: pass (sign-off) |
+| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 302.0 ps on clk, 283.9 ps on ctl_clk at SS (`make clock-report-final`) | 302.0 ps on clk at SS, revision A's tree (`make clock-report-b`) |
+| Port registers | within 55.6 ps of the mean arrival on clk | 40.3 ps at SS (`make clock-report-final`); passed by the sign-off command | passed (`make clock-report-b`) |
+| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 51.2 ps (sign-off) | pass, 51.9 ps (sign-off) |
 | Slew, capacitance, fanout | 320 ps | none over (sign-off) | none over (sign-off) |
-| Static IR drop | at most 3% per rail | 1.27% at 178.2 mW at SS (sign-off) | 1.27% at 178.2 mW at SS (sign-off) |
-| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | pass: 0 router violations, no short or open, no DRC marker beyond the stock ones (sign-off); antennas not applicable, the kit has no antenna rules | pass, as revision A (sign-off) |
-| Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the frozen RTL, and the frozen table against revision A's closed layout (sign-off) |
-| Gate-level simulation | the bench passes on the final netlist | pass, 22 of 22 items (sign-off) | pass (sign-off) |
-| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge on M5 in the planned order (`make check-floorplan-b`); 0 of 79,725 cells added, resized or moved (`make eco-share`); 91 nets rerouted in a window in 5.2 minutes, no violation, no marker in the check round |
-| SLVT share | at most 25% of cells | 8.3% of 79,725 cells (`make check-vt`) | passed (`make check-vt-b`) |
+| Static IR drop | at most 3% per rail | 0.84% at 141.0 mW at SS (sign-off) | 0.84% at 141.0 mW at SS (sign-off) |
+| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | DRC and LVS pass (sign-off); routing fails on 5 router markers on M3; antennas not applicable, the kit has no antenna rules | as revision A: DRC and LVS pass, routing fails on the same 5 markers (sign-off) |
+| Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the RTL, and the frozen table against revision A's layout (sign-off) |
+| Gate-level simulation | the bench passes on the final netlist | pass (sign-off) | pass (sign-off) |
+| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge (`make check-floorplan-b`); 1 of 79,095 cells changed, a Vt swap (`make eco-share`); 92 nets rerouted in a window, no violation, no marker on them in the check round |
+| SLVT share | at most 25% of cells | 9.0% of 79,095 cells (`make check-vt`) | 9.0% (`make check-vt-b`) |
 | Floorplan, pin sides, scan chains | as planned | pass (`make check-floorplan-final`) | pass, revision B's pin sides (`make check-floorplan-b`) |
-| Scan shift | every chain shifts | pass, 2,486 bits over 8 chains (`make scan-shift`) | pass (`make scan-shift-b`) |
+| Scan shift | every chain shifts | pass, 2,450 bits over 8 chains (`make scan-shift`) | pass (`make scan-shift-b`) |
 | Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench) | the same RTL |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
-| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`, on commit 694055f, whose RTL and bench are those of run 024) | the same RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 86.7% (26 of 30), 85.0% (17 of 20) in control logic by the design's own bench, which binds at a release; 93.3% and 95% with the review bench (sign-off) | the same RTL |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches (sign-off) | the same RTL |
-| Placed cells | about 50,000 | 79,725 standard cells in the closed layout, taps and fill excluded (the planned size is corrected, see run 001) | 79,725, none changed by its ECO |
-| Starting utilization | 53% at about 1.3:1 | 54.3%, core 310.82 x 238.95 um, 1.301:1 (`make check-floorplan-final`) | the same floorplan |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3 | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches (sign-off); 83.3% and 85.0% by the design's own bench, which binds at a release | the same RTL |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches (sign-off) | the same RTL |
+| Placed cells | about 50,000 | 79,095 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 79,095 |
+| Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.1% of the core with the macros (sign-off) | the same floorplan |
 
-Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 025's `make signoff` on commit 8cd1b0a, from an empty build folder; run 024 on commit ea6a698 gave the same figures on run 023's base. The own checks are those of run 025's `make signoff` steps, which gave the same figures as run 024's. The `capped_class` figure comes from `make review` as its row says.
-
-Release 1.0's pending lists are empty. Its sign-off took 5 h 14 min to revision A's verdict in run 025, on a slower machine than run 023's 3 h 15 min.
+Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 034. The own checks are those of run 034's steps. The `capped_class` and `capped_shared_sets` figures come from `make review` and `make class-stop` as the row says.
 
 ## Tools
 

@@ -247,7 +247,7 @@ module sf_class_stop_tb;
         end
     endfunction
 
-    // Helpers
+    // Shared tasks
 
     function automatic int class_of(int core);
         return int'(class_map[2*core +: 2]);

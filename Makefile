@@ -76,7 +76,9 @@ finish: route
 # +10.1 ps; run 021: -11.9 ps and 7 slews after a fourth pass that saw
 # +10.0 ps), so the later flow passes repair on the extraction of the earlier
 # passes' changes, and a pass whose input meets its mode's limits repairs
-# nothing.
+# nothing. A pass after the first that stops on a tool error ends the chain
+# with the result of the pass before it, and says so in 6_0_eco_stopped.txt;
+# the sign-off then judges that result.
 #
 # The repair session writes the patched layout with the changed nets unrouted.
 # A session of its own routes those nets in a window of that layout, with every
@@ -142,7 +144,13 @@ eco: finish
 	mkdir -p $(ECO_RESULTS) && : > $(ECO_RESULTS)/6_0_eco_all_nets.txt
 	input=$(RESULTS); index=1; \
 	for mode in $(ECO_MODES); do \
-	    $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_PASS=$${index}_$$mode ECO_INPUT=$$input || exit 1; \
+	    if ! $(MAKE) --no-print-directory eco-pass ECO_MODE=$$mode ECO_PASS=$${index}_$$mode ECO_INPUT=$$input; then \
+	        [ $$index -gt 1 ] || exit 1; \
+	        for file in $(FINAL_FILES); do cp $(ECO_RESULTS)/input/$$file $(ECO_RESULTS)/$$file || exit 1; done; \
+	        echo "pass $${index}_$$mode stopped on an error; the result of the pass before it stands" \
+	            | tee $(ECO_RESULTS)/6_0_eco_stopped.txt; \
+	        break; \
+	    fi; \
 	    input=$(ECO_RESULTS); index=$$((index + 1)); \
 	done
 	grep -h '^sf: eco .* pass:' $(ECO_LOGS)/6_0_eco_*.log

@@ -40,7 +40,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set ::clock_tree_built 1
 
 # The parasitics are read once, before any edit: read again later, they
@@ -144,6 +143,10 @@ if {$clean} {
         repair_design -slew_margin 10 -cap_margin 10 -verbose
         repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
     }
+    # The hold buffers serve the hold repair only. Allowed in the slew and
+    # setup repair, they are taken there as weak wire repeaters, judged
+    # without the new wires' parasitics.
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 

@@ -19,6 +19,8 @@ module sf_bi_release #(
     input  logic [2*TRACKER_DEPTH-1:0] entry_class,
     input  logic [TRACKER_DEPTH-1:0]   alloc_select,
     input  logic [TRACKER_DEPTH-1:0]   entry_waited,
+    input  logic [3:0]                 class_waited,
+    input  logic [3:0]                 class_capped,
     output logic [TRACKER_DEPTH-1:0]   pick,
     output logic [TRACKER_DEPTH-1:0]   send_select,
     input  logic [35:0]                send_line,
@@ -98,8 +100,9 @@ module sf_bi_release #(
     end
 
     // Choose the oldest entry whose class may send. A class may send while it holds a
-    // token, and also while a parked request waits for one of its unsent entries, so that
-    // a class held back by its bucket never holds the requests of other classes to its lines.
+    // token. It may also send while a parked request waits for one of its unsent entries,
+    // and while it is at its cap with a parked read of its own holding other requests, so
+    // that a class held back by its bucket never holds the requests of other classes.
     // Its entries still leave oldest first.
     logic [TRACKER_DEPTH-1:0] eligible;
     logic [TRACKER_DEPTH-1:0] oldest;
@@ -120,13 +123,20 @@ module sf_bi_release #(
     end
 
     // Register the urgent bits off the pick path. A bit outlives its entry's pick by one
-    // cycle, while the port is still busy with that entry.
+    // cycle, while the port is still busy with that entry. The cap needs one send to open,
+    // and the cap count falls on the edge after the port transfer, so the cap term waits
+    // while the port is busy and on the cycle after the transfer.
+    logic port_busy;
+
+    assign port_busy = pick_valid | bi_valid | sent_valid;
+
     for (genvar k = 0; k < 4; k++) begin : g_may_send
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 urgent[k] <= 1'b0;
             end else begin
-                urgent[k] <= |(entry_waited & queued & class_member[k]);
+                urgent[k] <= |(entry_waited & queued & class_member[k])
+                           | (class_waited[k] & class_capped[k] & !port_busy);
             end
         end
 

@@ -84,6 +84,7 @@ module sf_issue #(
     input  logic         entry_freed,
     input  logic [5:0]   freed_index,
     output logic [TRACKER_DEPTH-1:0] entry_waited,
+    output logic [3:0]   class_waited,
 
     // utility monitor
     output logic         mon_s1_valid,
@@ -187,6 +188,7 @@ module sf_issue #(
 
     // entry hold for the oldest read parked on its class
     logic [PARK-1:0] hold_waiting;
+    logic [PARK-1:0] hold_room;
     logic [PARK-1:0] hold_pick;
     logic [1:0]      hold_class;
     logic            grant;
@@ -471,26 +473,27 @@ module sf_issue #(
     assign count_complete = s4_commit & s4_allocate & !s4_displace;
     assign count_complete_class = s4_class;
 
-    // Hold an entry for the oldest read parked on its class whenever one can be taken.
-    // The hold goes ahead of a new read in S3, which is refused in that cycle, so a
-    // parked read cannot be passed over.
+    // Hold an entry for the oldest read parked on a class that has room, so that a read
+    // never waits for another class. The hold goes ahead of a new read in S3, which is
+    // refused in that cycle, so a parked read cannot be passed over by a read of its class.
     always_comb begin
         for (int i = 0; i < PARK; i++) begin
             hold_waiting[i] = park_valid[i] & park_wait_class[i] & !park_hold[i] & !park_busy[i];
+            hold_room[i] = hold_waiting[i] & entry_ok[park_class[i]];
         end
         hold_class = '0;
         for (int i = 0; i < PARK; i++) begin
-            hold_pick[i] = hold_waiting[i];
+            hold_pick[i] = hold_room[i];
             for (int j = 0; j < PARK; j++) begin
                 if (j < i) begin
-                    hold_pick[i] = hold_pick[i] & !hold_waiting[j];
+                    hold_pick[i] = hold_pick[i] & !hold_room[j];
                 end
             end
             hold_class = hold_class | (park_class[i] & {2{hold_pick[i]}});
         end
     end
 
-    assign grant = (|hold_pick) & entry_ok[hold_class];
+    assign grant = |hold_pick;
 
     // entry check in S3
     assign s3_room = s3_held | (entry_ok[s3_class] & !grant);
@@ -699,6 +702,27 @@ module sf_issue #(
                                        & !park_freed[i] & (park_entry[i] == 6'(j)));
                 end
                 entry_waited[j] <= waited;
+            end
+        end
+    end
+
+    // Name each class with a read parked on it that holds other requests: a younger
+    // request of its line waits behind it, or every parking entry waits for a class and
+    // the request port is closed. The release lets such a class send without a token.
+    always_comb begin
+        logic all_on_class;
+        all_on_class = &hold_waiting;
+        class_waited = '0;
+        for (int i = 0; i < PARK; i++) begin
+            logic followed;
+            followed = 1'b0;
+            for (int j = 0; j < PARK; j++) begin
+                if (j > i) begin
+                    followed = followed | (park_valid[j] & (park_line[j] == park_line[i]));
+                end
+            end
+            if (hold_waiting[i] && (followed || all_on_class)) begin
+                class_waited[park_class[i]] = 1'b1;
             end
         end
     end

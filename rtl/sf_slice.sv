@@ -182,6 +182,8 @@ module sf_slice #(
     logic [2*TRACKER_DEPTH-1:0] entry_class;
     logic [TRACKER_DEPTH-1:0]   alloc_select;
     logic [TRACKER_DEPTH-1:0]   entry_waited;
+    logic [3:0]                 class_waited;
+    logic [3:0]                 class_capped;
     logic [TRACKER_DEPTH-1:0]   pick;
     logic [TRACKER_DEPTH-1:0]   send_select;
     logic [35:0]                send_line;
@@ -355,6 +357,7 @@ module sf_slice #(
         .entry_freed      (entry_freed),
         .freed_index      (freed_index),
         .entry_waited     (entry_waited),
+        .class_waited     (class_waited),
         .mon_s1_valid     (mon_s1_valid),
         .mon_s1_class     (mon_s1_class),
         .mon_s1_index     (mon_s1_index),
@@ -456,6 +459,7 @@ module sf_slice #(
         .entry_return       (entry_return),
         .entry_return_class (entry_return_class),
         .entry_ok           (entry_ok),
+        .class_capped       (class_capped),
         .alloc_valid      (alloc_valid),
         .alloc_line       (alloc_line),
         .alloc_sharers    (alloc_sharers),
@@ -502,6 +506,8 @@ module sf_slice #(
         .entry_class  (entry_class),
         .alloc_select (alloc_select),
         .entry_waited (entry_waited),
+        .class_waited (class_waited),
+        .class_capped (class_capped),
         .pick         (pick),
         .send_select  (send_select),
         .send_line    (send_line),

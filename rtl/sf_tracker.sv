@@ -18,6 +18,7 @@ module sf_tracker #(
     input  logic                       entry_return,
     input  logic [1:0]                 entry_return_class,
     output logic [3:0]                 entry_ok,
+    output logic [3:0]                 class_capped,
 
     // stop counts
     input  logic                       count_accept,
@@ -253,6 +254,7 @@ module sf_tracker #(
         assign give_back = entry_return & (entry_return_class == 2'(k));
         assign cap_next[k] = cap_count[k] + 4'(take) - 4'(give_back) - 4'(sent_class[k]);
         assign entry_ok_next[k] = (committed_next < 7'(TRACKER_DEPTH)) & (cap_next[k] < 4'(CLASS_CAP));
+        assign class_capped[k] = (cap_count[k] >= 4'(CLASS_CAP));
 
         assign accept = count_accept & (count_accept_class == 2'(k));
         assign complete = count_complete & (count_complete_class == 2'(k));

@@ -2505,7 +2505,9 @@ module sf_slice_tb;
             hold_line(line, line_of(442 + step, 700), held);
             reader = push_request(line, READ_SHARED, 5'(3 + 4 * step));
             follower = push_request(line, QUERY, 5'(6 + 4 * step));
-            allocate_unsent(450 + step / 4, 900 + step, 3);
+            // top the class up to its cap, since it may have sent without a token for a waiting request
+            for (int extra = 0; extra < 3 && unsent_of(3) < 8; extra++)
+                allocate_unsent(450 + step / 4, 900 + 16 * step + extra, 3);
             if (unsent_of(3) != 8) fail($sformatf("class 3 holds %0d unsent entries, expected 8", unsent_of(3)));
             while (cycle < sent + 255 - 8 + step) @(sampled);
             if (!id_busy[reader] || !id_busy[follower]) fail("request to a held line answered");
@@ -2547,6 +2549,103 @@ module sf_slice_tb;
         if (unsent_of(3) != 8) fail($sformatf("class 3 holds %0d unsent entries, expected 8", unsent_of(3)));
     endtask
 
+    // A request parked on a line whose back-invalidation waits for its class's token lets the class send
+    // it without the token. The line's tracker entry takes each index in turn, and the waiting QUERY each
+    // parking entry, with QUERYs of lines whose acknowledges are held in the entries below it.
+    task automatic held_for_token();
+        int stray;
+        int rtt;
+        int key;
+        int worst;
+        $display("throttle: requests parked on lines held for class 3's token");
+        stray = garbage_pct;
+        rtt = ack_rtt;
+        garbage_pct = 0;
+        ack_rtt = 4;
+        for (int s = 0; s < 3; s++) begin
+            for (int t = 0; t < 16; t++) send(line_of(460 + s, t), READ_SHARED, 5'd2);
+        end
+        wait_idle();
+        bucket_write(3, 12'h164);
+        key = 1000;
+        worst = 0;
+        for (int slot = 0; slot < 4; slot++) begin
+            for (int index = 0; index < DEPTH - 4; index++) begin
+                logic [35:0] line;
+                logic [35:0] below [$];
+                int sends;
+                int query;
+                int waited;
+                longint accepted_at;
+                wait_idle();
+
+                // hold the entries below the index
+                waited = 0;
+                ack_blocked = (64'd1 << index) - 64'd1;
+                for (int i = 0; i < index; i++) void'(push_request(line_of(462, key++), READ_SHARED, 5'(1 + 4 * (i % 8))));
+                while ((held_count() < index || expected.size() > 0) && waited < 400) begin
+                    @(sampled);
+                    waited++;
+                end
+
+                // spend class 3's token and wait for the next one, so that the bucket stays empty for an interval
+                sends = class_sends[3].size();
+                allocate_unsent(460, key++, 3);
+                allocate_unsent(460, key++, 3);
+                while (class_sends[3].size() < sends + 2 && waited < 800) begin
+                    @(sampled);
+                    waited++;
+                end
+                while (held_count() > index && waited < 900) begin
+                    @(sampled);
+                    waited++;
+                end
+
+                // displace the line whose send waits for the next token, at the lowest free index
+                ack_blocked = '1;
+                allocate_unsent(461, key++, 3);
+
+                // hold lines for the QUERYs below where the index leaves too few, and wait until only the class 3 entry is unsent
+                for (int i = index; i < slot; i++) void'(push_request(line_of(462, key++), READ_SHARED, 5'(1 + 4 * (i % 8))));
+                while ((expected.size() != 1 || held_count() < (index > slot ? index : slot) + 1) && waited < 1000) begin
+                    @(sampled);
+                    waited++;
+                end
+                line = expected.size() > 0 ? expected[0].addr : '0;
+                if (expected.size() != 1 || expected[0].klass != 3) fail("no single unsent class 3 entry to wait for");
+
+                // park QUERYs on held lines in the entries below
+                for (int i = 0; i < 64 && below.size() < slot; i++) begin
+                    if (by_index[i] != null) below.push_back(by_index[i].addr);
+                end
+                foreach (below[i]) void'(push_request(below[i], QUERY, 5'(2 + 4 * i)));
+                cycles(8);
+
+                // the QUERY of the line held for the token
+                query = push_request(line, QUERY, 5'(14 + 4 * slot));
+                while (accept_cycle_of[query] < 0) @(sampled);
+                accepted_at = accept_cycle_of[query];
+                while (!(line_rec.exists(line) && line_rec[line].seen) && cycle < accepted_at + 400) @(sampled);
+                if (!(line_rec.exists(line) && line_rec[line].seen) || line_rec[line].sent > accepted_at + 20) begin
+                    fail($sformatf("a QUERY in parking entry %0d waited more than 20 cycles for the send of its line, held for class 3's token",
+                                   slot));
+                end else begin
+                    if (int'(line_rec[line].sent - accepted_at) > worst) worst = int'(line_rec[line].sent - accepted_at);
+                    if (int'(line_rec[line].id[5:0]) != index)
+                        fail($sformatf("the line held for the token took index %0d, expected the lowest free %0d",
+                                       int'(line_rec[line].id[5:0]), index));
+                end
+                ack_blocked = '0;
+                wait_response(query, 2000);
+            end
+        end
+        $display("throttle: every parking entry and tracker index, line sent at most %0d cycles after the QUERY", worst);
+        bucket_write(3, 12'h000);
+        ack_rtt = rtt;
+        wait_idle();
+        garbage_pct = stray;
+    endtask
+
     task automatic run_throttle();
         longint start_cycle;
         longint start_count;
@@ -2554,7 +2653,7 @@ module sf_slice_tb;
         real interval;
         int sends;
         int held;
-        max_cycles = 60000;
+        max_cycles = 120000;
         min_responses = 1800;
         bring_up(1);
         global_fifo = 0;
@@ -2623,6 +2722,7 @@ module sf_slice_tb;
         if (class_sends[2].size() != 7) fail("class 2 did not send its seven back-invalidations");
         bucket_write(2, 12'h000);
         repark_on_class();
+        held_for_token();
 
         gen_cores = '1;
         traffic_on = 1;

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(SOURCES)"
 
 
-.PHONY: class-stop eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place sram-enable-slack ci-signoff bench review model xcheck xcheck-fault sram-gate sram-gate-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
+.PHONY: class-stop class-wait eco-check eco-b port-report bumps grid-trial synth floorplan place cts route finish eco ci-flow flow-checks early check-floorplan clean-flow clock-report report-place sram-enable-slack ci-signoff bench review model xcheck xcheck-fault sram-gate sram-gate-fault ci scan-shift scan-shift-fault views check-vt check-vt-fault full-signoff clock-report-final signoff picture \
 	check-floorplan-final eco-pass eco-share eco-share-fault full-signoff-b views-b clock-report-b check-floorplan-b check-vt-b scan-shift-b picture-b
 
 synth:
@@ -348,6 +348,10 @@ review:
 # Directed runs for the class stop on lines held for a throttled class
 class-stop:
 	$(MAKE) -f tests/class_stop.mk class-stop
+
+# Directed runs for reads that wait for their class cap
+class-wait:
+	$(MAKE) -f tests/class_wait.mk class-wait
 
 # Protocol models, outside CI
 model:

@@ -312,8 +312,8 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
    * - 54
      - A read of a class held back by its bucket that waits for its class cap, with requests of other classes to its line parked behind it, still stops every class. One class 0 read parked for want of an entry and three class 2 QUERYs of its line fill the parking buffer, and a class 3 QUERY is accepted 209 cycles later (1 cycle with ``BUCKET0`` at 0). The QUERYs wait for no tracker entry, so they mark none.
      - high
-     - None in the RTL. A trial that let the class send for such a read failed the testbench's run ``throttle``, which requires the read, and the requests behind it on its line, to wait for the class's next send. Such a read exists only when the requester presents it against ``req_stop`` or within three edges of a class map write. The plan says so in section Eviction tracker and release.
-     - Reviewer's directed run on the changed RTL, not in the project's benches. Open
+     - A class at its cap sends one entry without a token for a read that waits for its class with a younger request of its line behind it, or while every parking entry holds such a read, and the entry hold goes to the oldest read of a class with room. The testbench's run ``throttle`` tops class 3 up to its cap where such a send can take it below, and passes.
+     - ``make class-wait`` (runs ``cap_wait_query``, ``map_writes_fill``, ``hold_across_classes`` and ``one_send_per_wait``), ``make bench``
    * - 55
      - The interface said that a class held back by its bucket delays the requests to its lines no longer than a class without a limit would. The send starts only when a request parks, so the request waits a whole acknowledge round trip from then: four QUERYs of unsent class 0 lines, parked 120 cycles after the lines were displaced, are answered 213 to 222 cycles after acceptance (82 to 91 with ``BUCKET0`` at 0, 200-cycle round trip).
      - medium

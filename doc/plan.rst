@@ -104,7 +104,7 @@ The pipeline closes its hazards as follows:
 * S1 reserves one response slot for every lookup, counting those still in S2 to S4. A cancelled lookup goes on to S4 without effect and returns its slot there.
 * A tracker entry is taken in S3, and only by a read that must displace a valid entry (no hit, no invalid way, no parity error in the set). The hit bits and way valid bits are S2 registers, so the check is a few gates beside the least-recent search. The entry counts are registered and lookups are at least two cycles apart, so the next lookup's S3 sees the entry just taken. Nothing cancels a lookup after S3, so an entry taken there is always allocated in S4 and never returned.
 * Each class may hold at most eight tracker entries whose back-invalidation has not been sent, entries taken or held included. A read that must displace a valid entry while its class is at that cap, or while every entry is in use or taken, is cancelled in S3 and parked until an entry can be taken for it. A class held back by its token bucket therefore cannot fill the tracker for the others, and its hits still complete.
-* When a read waits in the parking buffer for an entry, the oldest such read has an entry held for it in the first cycle in which one can be taken. The hold counts as taken, and in that cycle a new read in S3 is refused an entry, so a waiting read cannot be passed over. One entry is held per cycle, and only the read holding it is woken by it. It replays and takes the held entry in S3, or gives it back in S3 when it hits, finds an invalid way or was cancelled on its line. The hold is formed from registered counts and parking state only.
+* When a read waits in the parking buffer for an entry, the oldest such read of a class with room has an entry held for it in the first cycle in which one can be taken, so a read never waits behind a read of another class. The hold counts as taken, and in that cycle a new read in S3 is refused an entry, so a waiting read cannot be passed over. One entry is held per cycle, and only the read holding it is woken by it. It replays and takes the held entry in S3, or gives it back in S3 when it hits, finds an invalid way or was cancelled on its line. The hold is formed from registered counts and parking state only.
 * A read cancelled in S3 reaches the parking buffer at the end of S3. S1 compares the line of the lookup it issues with the line of a new read in S3 and registers the result. In S2 that lookup is cancelled and parked behind the older one if the older one was cancelled in S3, which S4 holds as a register. The older read was appended on the edge before, so it is ahead in the buffer. A lookup issued one cycle later finds the older read in the parking buffer. No path runs from the S3 entry check to S1.
 * A new lookup from the queue issues only when the parking buffer has a free entry for it after counting one for a new read in S3 that may still be cancelled there. That is a read whose class has no room in the registered entry counts, or any new read in a cycle in which an entry is held. Both terms are registered, so the issue path gains a few gates and no path from the S3 entry check. A replay keeps its own entry. At most one lookup parks on any edge, because S2 and S3 never hold lookups at once.
 
@@ -122,7 +122,7 @@ Eviction tracker and release
 
 ``TRACKER_DEPTH`` entries each hold the line, class, generation bit, the sharer vector to send, the pending sharer mask and whether the back-invalidation has been sent. An entry is released through the token bucket of its class, oldest first among the classes that may send. A class may send while it holds a token, and also while a parked request waits for one of its unsent entries. Without the second rule, an entry of a class held back by its bucket keeps every request to its line parked for up to eight token intervals, whatever the requester's class, and four such requests fill the parking buffer and stop the request port for every class. ``req_stop`` cannot prevent that, because those requests need not be reads of the throttled class. The class still sends oldest first, so its entries ahead of the waited one leave too, and a send without a token takes none. Each line that requests wait for can therefore add up to eight sends (the class cap) beyond the bucket.
 
-The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. The rule does not cover a read of a throttled class that waits for its class cap with requests of other classes to its line parked behind it. Such a read exists only when the requester presents it against ``req_stop`` or within three edges of a class map write, and the order of requests to one line and the class cap both hold those requests until the class sends. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
+The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. A read of a throttled class can also wait for its class cap, when the requester presents it against ``req_stop`` or within three edges of a class map write or control reset. Requests of any class to its line park behind it, and when such reads fill the parking buffer the request port stops. A class at its cap therefore also sends while one of its reads waiting for the cap has a younger request of its line parked behind it, or while every parking entry holds a read that waits for its class. The issue stage forms one bit per class from the parking state, and the release ANDs it with the tracker's registered cap-full bit into the urgent register. One send brings the class below its cap, and the cap count falls on the edge after the transfer, so the term is masked while the port is busy and on the cycle after the transfer, which keeps it to one send per waiting read. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
 
 The build uses 32 entries. The first synthesis and placement came to 71,907 placed cells at that depth, above the 50,000 of the first estimate, so the depth is kept at the smallest value that meets the rate and the planned size is corrected to about 72,000 cells. The depth follows from the back-invalidation rate. With a 200-cycle acknowledge round trip and one back-invalidation every 7 cycles, an entry must be back within ``7 x TRACKER_DEPTH`` cycles. At 32 entries that is 224 cycles, which leaves the slice 24 cycles of its own per entry (allocation to send, and last acknowledge to free). At 24 entries the same round trip gives at most one back-invalidation every 9.3 cycles, so the rate needs at least 32 entries. The accepted range is 24 to 48, and the build uses the part from 32 to 48 that meets the rate. Each entry costs about 250 cells.
 
@@ -384,7 +384,9 @@ The RTL was frozen from the first full pass of revision A (run 006) on. A later 
 
 Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power report, in which the macros' Liberty power is 56.8 of the 178.2 mW and comes from clock edges on which most macros do nothing (section Power). The changed sections were read against the statement of work, the plan and the interface specification while the change was taken through a first trial and its closing run started (design review rows 38 to 44). No finding changed the RTL or the flow. The next change of the clock structure (the SRAM gates fed from the trunk) was read the same way (rows 45 to 53), and its findings changed the plan and comments only.
 
-The class stop for lines held by a throttled class changes the back-invalidation release (section Eviction tracker and release). Its reason is a failing case. On the RTL before the change, four class 2 QUERYs of a line whose back-invalidation waited for class 0's token kept a class 3 QUERY out of the request port for 213 cycles (``make class-stop``, run ``held_line_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 54 to 57), and one finding changed the RTL. The freeze point moves to the first full pass of this RTL, run 034, and revision B is proved equivalent to that RTL.
+The class stop for lines held by a throttled class changes the back-invalidation release (section Eviction tracker and release). Its reason is a failing case. On the RTL before the change, four class 2 QUERYs of a line whose back-invalidation waited for class 0's token kept a class 3 QUERY out of the request port for 213 cycles (``make class-stop``, run ``held_line_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 54 to 57), and one finding changed the RTL. The freeze point moved to the first full pass of that RTL, run 034.
+
+The release for reads that wait for their class cap changes the release and the entry hold again (sections Pipeline and Eviction tracker and release). Its reason is a failing case. On the RTL of run 034, a class 0 read accepted in a class map write's window parked for its cap with three class 2 QUERYs of its line behind it, and a class 3 QUERY of another set was accepted about 200 cycles after it was presented (``make class-wait``, run ``cap_wait_query``). The change was read against the statement of work and the plan (design review rows 58 onward). The freeze point moves to the first full pass of this RTL, run 035, and revision B is proved equivalent to that RTL.
 
 Revision B
 ----------

@@ -111,6 +111,27 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
      - Tracker entry 8 allocated before entry 5, both unsent behind a low ``bi_ready``. Entry 8 must leave first
      - pass: 8, then 5, 3 cycles apart. Fails with the pair (5, 8) recording entry 5 as the older one
 
+A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. Every run fails on the RTL of commit 4ff2e4a, before the release for such reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Result
+   * - ``cap_wait_query``
+     - Four seeds. ``BUCKET0`` at interval 255 and depth 1, class 0 at eight unsent entries. A class map write moves core 1 into class 0, and its read of a new line L in a full set is accepted on edge w + 2 and parks for its class. Three class 2 QUERYs of L fill the parking buffer, and 20 cycles later a class 3 QUERY of another set must be accepted within 20 cycles. Class 0 must make exactly one send without a token for the read
+     - pass: accepted on the cycle it is presented, one send without a token. Before the change, 193 to 195 cycles and no such send
+   * - ``map_writes_fill``
+     - Two class map writes move cores 1 and 2 into class 0 at its cap, and each core's reads accepted on edges w, w + 1 and w + 2 park for the class, so six reads fill the parking buffer. A class 3 QUERY of another set must be accepted within 20 cycles
+     - pass: 5 cycles. Before the change, 173 cycles
+   * - ``hold_across_classes``
+     - Classes 0 and 2 held by their buckets at their caps, an older read parked on class 0 and a younger one on class 2. The class 2 read must take effect within 20 cycles of class 2's next send
+     - pass: 7 cycles. Before the change, 93 cycles, after class 0's next send
+   * - ``one_send_per_wait``
+     - Class 3 at interval 255 and its cap. Six episodes of a read parked on its class with a younger QUERY, READ_SHARED, EVICT or READ_UNIQUE of its line behind it. Class 3 must send exactly one entry without a token in each, and none while the read waits alone
+     - pass: one in each episode, the read answered at most 13 cycles after the follower is accepted. Before the change, none. A copy of the RTL without the port-busy term in the release sends two
+
 Results
 -------
 
@@ -121,8 +142,8 @@ Results
      - Result
      - Run
    * - Bench, eleven runs on the RTL
-     - all pass, 8.9 s together
-     - ``make bench`` with the class stop
+     - all pass, 6.4 s together
+     - ``make bench`` on commit 8cefb7d
    * - Lookup interval
      - 2.000 cycles (limit 2.0)
      - bench ``workload``
@@ -133,8 +154,8 @@ Results
      - 5 cycles (limit 6)
      - bench ``workload``
    * - Mutants
-     - 26 of 30 caught (86.7%), 17 of 20 in control logic (85.0%) by the design's own bench, which is the figure that binds at a release (limits 85% and 70%). With the review bench, 28 of 30 (93.3%) and 19 of 20 (95%)
-     - ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 63e7408 (SRAM clock gates), the same survivors as on commit 3db921d
+     - 26 of 30 caught (86.7%), 17 of 20 in control logic (85.0%) by the design's own bench, which is the figure that binds at a release (limits 85% and 70%). With the review and class stop benches, 29 of 30 (96.7%) and 19 of 20 (95%)
+     - ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 8cefb7d
    * - SRAM clock gates
      - read data held through every stopped cycle, one macro clock edge for each enabled or shift cycle, with the project's models and the kit's views. The check fails on wrappers whose gate is always open
      - ``make sram-gate`` and ``make sram-gate-fault``
@@ -157,7 +178,7 @@ Results
 Mutants
 -------
 
-The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit f1680d3 the design's own bench catches 25 of 30 mutants (83.3%) and 17 of 20 in control logic (85%). Four runs of the review bench and two of the class stop bench were written for mutants that it leaves. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list.
+The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit 8cefb7d the draw is that of commit f1680d3, and the design's own bench catches 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85.0%). It leaves numbers 0, 18, 27, 90 and 110, which the runs below catch, and the survivors 2 and 98. Four runs of the review bench and two of the class stop bench were written for mutants that it left. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +191,7 @@ The sign-off mutant run draws its mutants from the text of each expression, so a
      - R, which first waited behind the older read of its line, parks again in entry 2 on its displaced line without waiting for the line's tracker entry. Nothing wakes it, so it is never answered
    * - 17: parking entry 2 left out of the mark of tracker entry 19 (``rtl/sf_issue.sv``, ``entry_waited``)
      - ``waiter_slots``
-     - A QUERY in parking entry 2 that waits for the unsent class 0 entry at index 19 does not let class 0 send, so V leaves with the next token, 90 cycles after the QUERY instead of 7
+     - A QUERY in parking entry 2 that waits for the unsent class 0 entry at index 19 does not let class 0 send, so V leaves with the next token, 90 cycles after the QUERY instead of 7. The testbench's run ``throttle`` now catches it too
    * - 18: ``park_wait_leave`` of parking entry 3 held at 1 (``rtl/sf_issue.sv``)
      - ``park_wake``
      - The youngest parked read is looked up again when the first read takes effect. That spare lookup takes the QUERY's slot, which is answered 6 cycles after the read instead of 4
@@ -184,7 +205,7 @@ The sign-off mutant run draws its mutants from the text of each expression, so a
      - ``early_ack``
      - The acknowledge that arrives ahead of the back-invalidation is credited to the entry instead of being dropped, so ``ACK_DROPS`` does not count it
 
-The own bench's 83.3% is below the 85% that binds at a release. The draw of commit 3db921d gave it 86.7%, and the new expressions of the back-invalidation release changed the draw. The locked bench cannot take new runs, so the next release's ``signoff run --release`` is expected to fail on this figure unless the draw changes again.
+The own bench's 86.7% and 85.0% meet the bars that bind at a release (85% and 70%), with one mutant to spare in the whole draw.
 
 The run ``repark_held`` was rewritten for the class stop. Before it, a class at its cap parked its hits as well, and the run parked a read of a present line on the cap and displaced that line while the read waited. Now a read waits for a tracker entry only when it misses in a full set, and every later request to its line parks behind it. Its line therefore cannot enter the tracker while it waits, and a read whose first wait is for a tracker entry never meets its line in the tracker when it replays. The run now re-parks a read whose first wait was behind an older read of its line, and that older read is the one cancelled at its cap. Replays go ahead of the request queue, so the miss that displaces the line can issue between the two reads only while another replay is still in flight. The read of Y provides that replay, because it is cancelled in S3 and stays in flight until then.
 
@@ -195,7 +216,7 @@ Two survivors change nothing that the ports can show under any stimulus, and no 
 
 A testbench assertion on internal state can't stand in for these two. The sign-off simulates each mutant on a flattened netlist that keeps no RTL hierarchy, and its bench rules keep a bench from reaching inside ``dut``.
 
-With both extra benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit f1680d3 caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
+With the review and class stop benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 8cefb7d caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. That run did not yet list the class wait bench. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
 
 Own checks
 ----------

@@ -37,6 +37,13 @@ files = ["tb/sf_tb_model.sv", "tests/sf_class_stop_tb.sv"]
 plusargs = ["+test=held_line_query", "+test=capped_shared_sets", "+test=free_send_token",
             "+test=waiter_slots", "+test=age_order"]
 
+# Directed runs for reads that wait for their class cap
+[[extra_bench]]
+top = "sf_class_wait_tb"
+files = ["tb/sf_tb_model.sv", "tests/sf_class_wait_tb.sv"]
+plusargs = ["+test=cap_wait_query", "+test=map_writes_fill", "+test=hold_across_classes",
+            "+test=one_send_per_wait"]
+
 # Own behavioural models with plain overwrite
 [[macro]]
 name = "fakeram_256x128"

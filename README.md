@@ -57,13 +57,13 @@ What is open:
 | Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench) | the same RTL |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
-| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3 | the same RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches (sign-off); 83.3% and 85.0% by the design's own bench, which binds at a release | the same RTL |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3; a class 3 QUERY accepted on the cycle it is presented beside a class 0 read parked for its cap with three QUERYs of its line behind it (`make class-wait`, run `cap_wait_query`), on commit 8cefb7d | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 86.7% and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit 8cefb7d) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches (sign-off) | the same RTL |
 | Placed cells | about 50,000 | 79,095 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 79,095 |
 | Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.1% of the core with the macros (sign-off) | the same floorplan |
 
-Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 034. The own checks are those of run 034's steps. The `capped_class` and `capped_shared_sets` figures come from `make review` and `make class-stop` as the row says.
+Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 034. The own checks are those of run 034's steps. The `capped_class`, `capped_shared_sets` and `cap_wait_query` figures come from `make review`, `make class-stop` and `make class-wait` as the row says.
 
 ## Tools
 
@@ -77,6 +77,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
 | `make review` | Builds the directed review-case bench and runs its ten runs, among them `capped_class`, `capped_ignore` and `behind_s3` for the class stop and four runs written for surviving mutants |
 | `make class-stop` | Builds the directed bench for requests to lines held for a throttled class and runs its five runs |
+| `make class-wait` | Builds the directed bench for reads that wait for their class cap and runs its four runs |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make report-place` | Timing, size and threshold-voltage share of the placed design |
@@ -107,7 +108,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking testbenches, the vector generator, own SRAM models, simulation models of the two kit cells used in the RTL |
-| `tests/` | Test inputs that the project writes (`tests/cases/`, among them the vector file that `tb/gen_vectors.py` makes), the SRAM clock gate testbench (`tests/sram_gate_tb.sv`), the class stop bench for held lines (`tests/sf_class_stop_tb.sv`) and the bad inputs that each own check was seen to fail on (`tests/faults/`). No file in it is taken from elsewhere |
+| `tests/` | Test inputs that the project writes (`tests/cases/`, among them the vector file that `tb/gen_vectors.py` makes), the SRAM clock gate testbench (`tests/sram_gate_tb.sv`), the class stop bench for held lines (`tests/sf_class_stop_tb.sv`), the class wait bench (`tests/sf_class_wait_tb.sv`) and the bad inputs that each own check was seen to fail on (`tests/faults/`). No file in it is taken from elsewhere |
 | `model/` | Python reference model |
 | `protocol/` | Murphi models of the message protocol and of the pipeline |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |

@@ -125,18 +125,22 @@ module sf_bi_release #(
     // Register the urgent bits off the pick path. A bit outlives its entry's pick by one
     // cycle, while the port is still busy with that entry. The cap needs one send to open,
     // and the cap count falls on the edge after the port transfer, so the cap term waits
-    // while the port is busy and on the cycle after the transfer.
+    // while the port holds an entry of the class and on the cycle after its transfer.
     logic port_busy;
 
     assign port_busy = pick_valid | bi_valid | sent_valid;
 
     for (genvar k = 0; k < 4; k++) begin : g_may_send
+        logic in_port;
+
+        assign in_port = port_busy & |(send_select & class_member[k]);
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 urgent[k] <= 1'b0;
             end else begin
                 urgent[k] <= |(entry_waited & queued & class_member[k])
-                           | (class_waited[k] & class_capped[k] & !port_busy);
+                           | (class_waited[k] & class_capped[k] & !in_port);
             end
         end
 

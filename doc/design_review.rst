@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032. Rows 54 to 57 come from a reading of the back-invalidation release change, under which a class may also send while a parked request waits for one of its unsent tracker entries, against the statement of work, the plan and the interface specification, by a reviewer with no part in it. The reviewer confirmed rows 54 and 55 by directed simulation of the changed RTL and reported before the closing run 034 started. Row 56 changed the RTL.
+The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032. Rows 54 to 57 come from a reading of the back-invalidation release change, under which a class may also send while a parked request waits for one of its unsent tracker entries, against the statement of work, the plan and the interface specification, by a reviewer with no part in it. The reviewer confirmed rows 54 and 55 by directed simulation of the changed RTL and reported before the closing run 034 started. Row 56 changed the RTL. Rows 58 to 62 come from a reading of the release for reads that wait for their class cap against the statement of work, the plan and the interface specification, by a reviewer with no part in it, who confirmed rows 58 to 60 by directed simulation. It reported while a first start of the closing run was in global routing. That start was stopped, and row 58 changed the RTL before run 035.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +329,28 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
      - low
      - Rows 54 to 57, the plan's section RTL freeze, and closing run 034.
      - Run 034 (record ``runs/034-closing-run.rst``)
+   * - 58
+     - The send for a read that waits for its class was masked while the port held any entry. Classes 1 and 3 without a limit, sending one entry every 3 cycles, kept the port busy on every cycle, and a class 2 QUERY behind a class 0 read parked on its cap waited 186 cycles for class 0's token.
+     - high
+     - The term is masked only while the port holds an entry of the same class and on the cycle after its transfer.
+     - ``make class-wait``, run ``busy_port``: 20 cycles on commit f325b96, 186 on the RTL before it
+   * - 59
+     - The plan and the interface said one send per waiting read. The entry freed by a send goes to the oldest read of the class that waits, so three class 0 reads parked on their cap, with a class 2 QUERY behind the youngest, took three sends without a token.
+     - medium
+     - None in the RTL, since entries of a class go to its reads oldest first. The interface and the plan state the bound as one send for the read that holds others and one for each older read of its class that waits, at most three for each class map write while you follow ``req_stop``.
+     - ``make class-wait``, run ``older_waiters``
+   * - 60
+     - With ``req_stop`` ignored, 40 class 0 reads at ``INTERVAL`` 255 filled the parking buffer again and again, and class 0 sent 35 of its 40 back-invalidations without a token. The interface still said that ignoring the stop costs rate only.
+     - medium
+     - The interface, section Class stop, and the plan say that such a class loses its bucket's bound while its reads fill the parking buffer. The other classes keep running, which is what the change is for.
+     - ``make class-wait``, run ``ignore_stop`` (figures only)
+   * - 61
+     - The interface said that a read holding other requests lets its class send from the second edge after it begins to hold them. The parking state feeds the urgent register directly, so it is the first edge.
+     - low
+     - Corrected in section Back-invalidation and acknowledge.
+     - None needed
+   * - 62
+     - The plan and row 54 cited ``make class-wait`` before the bench and its target were committed, and the plan moved the freeze to a run that did not yet exist.
+     - low
+     - The bench and the target are in the tree, and run 035 is recorded in ``runs/``.
+     - Run 035

@@ -122,7 +122,7 @@ Eviction tracker and release
 
 ``TRACKER_DEPTH`` entries each hold the line, class, generation bit, the sharer vector to send, the pending sharer mask and whether the back-invalidation has been sent. An entry is released through the token bucket of its class, oldest first among the classes that may send. A class may send while it holds a token, and also while a parked request waits for one of its unsent entries. Without the second rule, an entry of a class held back by its bucket keeps every request to its line parked for up to eight token intervals, whatever the requester's class, and four such requests fill the parking buffer and stop the request port for every class. ``req_stop`` cannot prevent that, because those requests need not be reads of the throttled class. The class still sends oldest first, so its entries ahead of the waited one leave too, and a send without a token takes none. Each line that requests wait for can therefore add up to eight sends (the class cap) beyond the bucket.
 
-The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. A read of a throttled class can also wait for its class cap, when the requester presents it against ``req_stop`` or within three edges of a class map write or control reset. Requests of any class to its line park behind it, and when such reads fill the parking buffer the request port stops. A class at its cap therefore also sends while one of its reads waiting for the cap has a younger request of its line parked behind it, or while every parking entry holds a read that waits for its class. The issue stage forms one bit per class from the parking state, and the release ANDs it with the tracker's registered cap-full bit into the urgent register. One send brings the class below its cap, and the cap count falls on the edge after the transfer, so the term is masked while the port is busy and on the cycle after the transfer, which keeps it to one send per waiting read. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
+The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. A read of a throttled class can also wait for its class cap, when the requester presents it against ``req_stop`` or within three edges of a class map write or control reset. Requests of any class to its line park behind it, and when such reads fill the parking buffer the request port stops. A class at its cap therefore also sends while one of its reads waiting for the cap has a younger request of its line parked behind it, or while every parking entry holds a read that waits for its class. The issue stage forms one bit per class from the parking state, and the release ANDs it with the tracker's registered cap-full bit into the urgent register. One send brings the class below its cap, and the cap count falls on the edge after the transfer, so the term is masked while the port holds an entry of the class and on the cycle after its transfer. The entry goes to the oldest read of the class that waits, so the class sends once for each such read up to the one that holds others. A mask for any entry in the port would let a stream of other classes' sends keep the term off for good. With ``req_stop`` ignored, reads of a throttled class that fill the parking buffer make it send without tokens, which keeps the other classes running at the cost of that class's bucket. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
 
 The build uses 32 entries. The first synthesis and placement came to 71,907 placed cells at that depth, above the 50,000 of the first estimate, so the depth is kept at the smallest value that meets the rate and the planned size is corrected to about 72,000 cells. The depth follows from the back-invalidation rate. With a 200-cycle acknowledge round trip and one back-invalidation every 7 cycles, an entry must be back within ``7 x TRACKER_DEPTH`` cycles. At 32 entries that is 224 cycles, which leaves the slice 24 cycles of its own per entry (allocation to send, and last acknowledge to free). At 24 entries the same round trip gives at most one back-invalidation every 9.3 cycles, so the rate needs at least 32 entries. The accepted range is 24 to 48, and the build uses the part from 32 to 48 that meets the rate. Each entry costs about 250 cells.
 

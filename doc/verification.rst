@@ -111,7 +111,7 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
      - Tracker entry 8 allocated before entry 5, both unsent behind a low ``bi_ready``. Entry 8 must leave first
      - pass: 8, then 5, 3 cycles apart. Fails with the pair (5, 8) recording entry 5 as the older one
 
-A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. Every run fails on the RTL of commit 4ff2e4a, before the release for such reads.
+A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. The first four runs fail on the RTL of commit 4ff2e4a, before the release for such reads, and ``busy_port`` fails on that of commit f4acc6b. ``older_waiters`` and ``ignore_stop`` check figures that the change states, and pass on both.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,15 @@ A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds di
    * - ``one_send_per_wait``
      - Class 3 at interval 255 and its cap. Six episodes of a read parked on its class with a younger QUERY, READ_SHARED, EVICT or READ_UNIQUE of its line behind it. Class 3 must send exactly one entry without a token in each, and none while the read waits alone
      - pass: one in each episode, the read answered at most 13 cycles after the follower is accepted. Before the change, none. A copy of the RTL without the port-busy term in the release sends two
+   * - ``busy_port``
+     - Classes 1 and 3 without a limit keep the port busy with a back-invalidation every 3 cycles. A class 0 read presented against its stop parks on its cap with a class 2 QUERY of its line behind it. The QUERY must be answered within 60 cycles, with one class 0 send without a token
+     - pass: 20 cycles. On the RTL of commit f4acc6b, whose mask took any entry in the port, 186 cycles and no such send
+   * - ``older_waiters``
+     - Three class 0 reads of different lines, presented against the stop, park on the cap, and a class 2 QUERY parks behind the youngest. Class 0 must send exactly three entries without a token, the reads must be answered oldest first, and the QUERY after them
+     - pass: three sends, the QUERY answered 29 cycles after acceptance
+   * - ``ignore_stop``
+     - Two phases of 40 class 0 reads at ``INTERVAL`` 255 presented against the stop, with class 2 QUERYs of other lines and then of the reads' own lines between them. Every request must be answered in order per line, and each QUERY accepted within 60 cycles. The class 0 sends are figures only
+     - pass: QUERYs accepted within 14 and 15 cycles. Class 0 sent 35 of 40 and 39 of 40 back-invalidations without a token
 
 Results
 -------

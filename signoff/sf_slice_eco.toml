@@ -42,7 +42,7 @@ plusargs = ["+test=held_line_query", "+test=capped_shared_sets", "+test=free_sen
 top = "sf_class_wait_tb"
 files = ["tb/sf_tb_model.sv", "tests/sf_class_wait_tb.sv"]
 plusargs = ["+test=cap_wait_query", "+test=map_writes_fill", "+test=hold_across_classes",
-            "+test=one_send_per_wait"]
+            "+test=one_send_per_wait", "+test=busy_port", "+test=older_waiters", "+test=ignore_stop"]
 
 # Own behavioural models with plain overwrite
 [[macro]]

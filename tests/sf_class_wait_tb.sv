@@ -150,6 +150,7 @@ module sf_class_wait_tb;
     logic   trace;
     int     errors;
     logic   stopping;
+    logic   streaming;
     longint max_cycles;
     logic [63:0] random_state;
 
@@ -1020,6 +1021,7 @@ module sf_class_wait_tb;
         max_cycles = 20000;
         errors = 0;
         stopping = 0;
+        streaming = 0;
         next_id = 0;
         class_map = CLASS_MAP_RESET;
         quota = QUOTA_RESET;
@@ -1685,6 +1687,338 @@ module sf_class_wait_tb;
         finish_run();
     endtask
 
+    // Busy port
+
+    // Wait until class k's next possible token is at least the given number of cycles away
+    task automatic wait_clear_of_gain(int k, int room);
+        longint gain;
+        forever begin
+            gain = next_gain_from(k, cycle);
+            if (gain < 0 || gain - cycle >= room) break;
+            while (cycle < gain + 20) @(sampled);
+        end
+    endtask
+
+    // Displace lines of a set past the stop until the class holds eight unsent entries again
+    task automatic top_up_class(int klass, int set_index);
+        int read;
+        while (unsent_of(klass) < 8) begin
+            read = push_request(new_line(set_index), READ_SHARED, 5'(klass), 1);
+            wait_response(read, 200);
+        end
+    endtask
+
+    // Keep displacing reads of classes 1 and 3 queued, following the stop, while streaming is set
+    task automatic stream_reads(int class1_set, int class3_set);
+        int count;
+        count = 0;
+        while (streaming) begin
+            if (request_queue.size() < 3 && busy_ids() < 200) begin
+                if (count % 2 == 0)
+                    void'(push_request(new_line(class1_set), READ_SHARED, 5'(1 + 4 * ((count / 2) % 8))));
+                else
+                    void'(push_request(new_line(class3_set), READ_SHARED, 5'(3 + 4 * ((count / 2) % 8))));
+                count++;
+            end
+            @(sampled);
+        end
+    endtask
+
+    // Classes 1 and 3 have no limit and keep the back-invalidation port busy with their own
+    // entries, so a send of class 0 for its waiting read must not wait for an idle port.
+    task automatic run_busy_port();
+        string       name;
+        int          class0_set;
+        int          read_set;
+        int          class1_set;
+        int          class3_set;
+        int          read;
+        int          query;
+        int          waited;
+        int          transfers;
+        int          widest_gap;
+        int          sends;
+        int          free;
+        longint      start;
+        longint      last_transfer;
+        longint      query_wait;
+        logic [35:0] line;
+        name = "busy_port";
+        max_cycles = 8000;
+        ack_delay = 4;
+        bring_up();
+        class0_set = new_set();
+        read_set = new_set();
+        class1_set = new_set();
+        class3_set = new_set();
+
+        // fill the sets
+        $display("%s: core 1 fills sets %0d, %0d and %0d, core 3 set %0d", name, class0_set, read_set, class1_set,
+                 class3_set);
+        fill_set(class0_set, 1);
+        fill_set(read_set, 1);
+        fill_set(class1_set, 1);
+        fill_set(class3_set, 3);
+        wait_idle();
+
+        // limit class 0 and bring it to its cap clear of its next token
+        csr_set(BUCKET0, 32'h0000_01FF);
+        spend_token(name, 0, class0_set);
+        wait_idle();
+        cap_class(name, 0, class0_set);
+        wait_clear_of_gain(0, 230);
+        top_up_class(0, class0_set);
+        start = cycle;
+        $display("%s: class 0 holds %0d unsent entries on cycle %0d, next token no earlier than cycle %0d", name,
+                 unsent_of(0), start, next_gain_from(0, cycle));
+
+        // start the streams of classes 1 and 3
+        streaming = 1;
+        fork
+            stream_reads(class1_set, class3_set);
+        join_none
+        cycles(60);
+
+        // put a class 0 read past its stop and a class 2 QUERY of its line ahead of the stream
+        line = new_line(read_set);
+        read = push_request(line, READ_SHARED, 5'd0, 1);
+        query = push_request(line, QUERY, 5'd2);
+        request_queue.push_front(request_queue.pop_back());
+        request_queue.push_front(request_queue.pop_back());
+        wait_accept(read, 200);
+        wait_accept(query, 200);
+        $display("%s: class 0 read accepted on cycle %0d, class 2 QUERY on cycle %0d", name, accept_cycle_of[read],
+                 accept_cycle_of[query]);
+
+        // count the back-invalidations while the QUERY waits
+        waited = 0;
+        transfers = 0;
+        widest_gap = 0;
+        last_transfer = -1;
+        while (id_busy[query] && waited < 600) begin
+            @(sampled);
+            waited++;
+            if (bi_valid && bi_ready) begin
+                if (last_transfer >= 0 && cycle - last_transfer > widest_gap) widest_gap = int'(cycle - last_transfer);
+                last_transfer = cycle;
+                transfers++;
+            end
+        end
+        streaming = 0;
+        wait_response(read, 200);
+        wait_response(query, 200);
+
+        // check the QUERY's wait and the sends of class 0 for the read
+        query_wait = answer_cycle_of[query] >= 0 ? answer_cycle_of[query] - accept_cycle_of[query] : waited;
+        sends = sends_between(0, accept_cycle_of[read], answer_cycle_of[read]);
+        free = free_sends_between(0, accept_cycle_of[read], answer_cycle_of[read]);
+        $display("%s: read answered on cycle %0d, QUERY on cycle %0d with hit %0d", name, answer_cycle_of[read],
+                 answer_cycle_of[query], hit_of[query]);
+        $display("%s: %0d back-invalidations while the QUERY waited, widest gap %0d cycles", name, transfers, widest_gap);
+        $display("%s: class 0 sent %0d back-invalidations for the read, %0d without a token", name, sends, free);
+        $display("FIGURE busy_port_query_cycles %0d", query_wait);
+        if (widest_gap > 3 || transfers * 3 < waited - 3)
+            fail($sformatf("%s: %0d back-invalidations in %0d cycles, so the port was not kept busy", name, transfers,
+                           waited));
+        if (!displaced_of[read] || victim_class_of[read] != 1)
+            fail($sformatf("%s: class 0 read displaced %0s, expected a class 1 line", name,
+                           displaced_of[read] ? $sformatf("a class %0d line", victim_class_of[read]) : "nothing"));
+        if (query_wait > 60)
+            fail($sformatf("%s: class 2 QUERY behind the class 0 read waited %0d cycles, limit 60", name, query_wait));
+        if (free != 1)
+            fail($sformatf("%s: class 0 sent %0d back-invalidations without a token for the read, expected 1", name,
+                           free));
+
+        // open the bucket and drain
+        wait_answered(2000);
+        csr_set(BUCKET0, 32'h0);
+        finish_run();
+    endtask
+
+    // Older waiters
+
+    // Entries go to the oldest waiting read of a class, so the class sends without a token once for
+    // each read up to the youngest, which holds the QUERY.
+    task automatic run_older_waiters();
+        string       name;
+        int          class0_set;
+        int          read_sets [3];
+        int          reads [3];
+        int          query;
+        int          sends;
+        int          free;
+        longint      start;
+        logic [35:0] lines [3];
+        name = "older_waiters";
+        max_cycles = 8000;
+        ack_delay = 4;
+        bring_up();
+        class0_set = new_set();
+        for (int i = 0; i < 3; i++) read_sets[i] = new_set();
+
+        // fill the sets
+        $display("%s: core 1 fills sets %0d, %0d, %0d and %0d", name, class0_set, read_sets[0], read_sets[1],
+                 read_sets[2]);
+        fill_set(class0_set, 1);
+        for (int i = 0; i < 3; i++) fill_set(read_sets[i], 1);
+        wait_idle();
+
+        // limit class 0 and bring it to its cap clear of its next token
+        csr_set(BUCKET0, 32'h0000_01FF);
+        spend_token(name, 0, class0_set);
+        wait_idle();
+        cap_class(name, 0, class0_set);
+        wait_clear_of_gain(0, 150);
+        top_up_class(0, class0_set);
+
+        // park three class 0 reads past the stop
+        start = cycle;
+        for (int i = 0; i < 3; i++) begin
+            lines[i] = new_line(read_sets[i]);
+            reads[i] = push_request(lines[i], READ_SHARED, 5'(4 * (i + 1)), 1);
+        end
+        for (int i = 0; i < 3; i++) wait_accept(reads[i], 40);
+        cycles(20);
+        $display("%s: class 0 reads accepted on cycles %0d %0d %0d", name, accept_cycle_of[reads[0]],
+                 accept_cycle_of[reads[1]], accept_cycle_of[reads[2]]);
+        for (int i = 0; i < 3; i++) begin
+            if (!id_busy[reads[i]]) fail($sformatf("%s: read %0d answered with class 0 at its cap", name, i + 1));
+        end
+        if (sends_between(0, start, cycle) != 0)
+            fail($sformatf("%s: class 0 sent with its reads parked alone", name));
+
+        // park a class 2 QUERY behind the youngest read
+        query = push_request(lines[2], QUERY, 5'd2);
+        wait_accept(query, 40);
+        for (int i = 0; i < 3; i++) wait_response(reads[i], 400);
+        wait_response(query, 400);
+
+        // check the answers and the sends of class 0
+        sends = sends_between(0, start, answer_cycle_of[query]);
+        free = free_sends_between(0, start, answer_cycle_of[query]);
+        $display("%s: QUERY accepted on cycle %0d, reads answered on cycles %0d %0d %0d, QUERY on %0d with hit %0d", name,
+                 accept_cycle_of[query], answer_cycle_of[reads[0]], answer_cycle_of[reads[1]],
+                 answer_cycle_of[reads[2]], answer_cycle_of[query], hit_of[query]);
+        $display("%s: class 0 sent %0d back-invalidations, %0d without a token", name, sends, free);
+        $display("FIGURE older_waiters_free_sends %0d", free);
+        $display("FIGURE older_waiters_query_cycles %0d", answer_cycle_of[query] - accept_cycle_of[query]);
+        for (int i = 0; i < 3; i++) begin
+            if (!displaced_of[reads[i]]) fail($sformatf("%s: read %0d displaced nothing", name, i + 1));
+        end
+        if (answer_cycle_of[reads[0]] > answer_cycle_of[reads[1]] || answer_cycle_of[reads[1]] > answer_cycle_of[reads[2]])
+            fail($sformatf("%s: reads waiting for class 0 were not served oldest first", name));
+        if (!hit_of[query]) fail($sformatf("%s: QUERY missed the line of the read ahead of it", name));
+        if (free != 3)
+            fail($sformatf("%s: class 0 sent %0d back-invalidations without a token, expected 3", name, free));
+
+        // open the bucket and drain
+        csr_set(BUCKET0, 32'h0);
+        finish_run();
+    endtask
+
+    // Ignored stop
+
+    // Present class 0 reads of new lines past the stop. Each fourth read is followed by a class 2
+    // QUERY of its line when query_set is negative, and otherwise by two QUERYs of new lines of
+    // query_set. The port takes the first QUERY with the read, so the second one meets the closed port.
+    task automatic present_past_stop(string name, int read_set, int query_set, output longint taken, output int sends,
+                                     output int free, output longint worst);
+        int          reads [$];
+        int          queries [$];
+        int          hits;
+        int          expected_hits;
+        longint      start;
+        longint      last_answer;
+        longint      accept_wait;
+        logic [35:0] line;
+        start = cycle;
+        for (int i = 0; i < 40; i++) begin
+            line = new_line(read_set);
+            reads.push_back(push_request(line, READ_SHARED, 5'(4 * (i % 8)), 1));
+            if (i % 4 == 3 && query_set < 0) queries.push_back(push_request(line, QUERY, 5'(2 + 4 * (i % 8))));
+            if (i % 4 == 3 && query_set >= 0) begin
+                for (int j = 0; j < 2; j++) queries.push_back(push_request(new_line(query_set), QUERY, 5'(2 + 4 * j)));
+            end
+        end
+        wait_answered(6000);
+
+        // check the answers and count the sends of class 0
+        last_answer = start;
+        foreach (reads[i]) begin
+            if (answer_cycle_of[reads[i]] > last_answer) last_answer = answer_cycle_of[reads[i]];
+            if (!displaced_of[reads[i]]) fail($sformatf("%s: read %0d displaced nothing", name, i + 1));
+        end
+        hits = 0;
+        worst = 0;
+        foreach (queries[i]) begin
+            if (answer_cycle_of[queries[i]] > last_answer) last_answer = answer_cycle_of[queries[i]];
+            hits += int'(hit_of[queries[i]]);
+            accept_wait = accept_cycle_of[queries[i]] - present_cycle_of[queries[i]];
+            if (accept_wait > worst) worst = accept_wait;
+        end
+        expected_hits = query_set < 0 ? queries.size() : 0;
+        if (hits != expected_hits)
+            fail($sformatf("%s: %0d of %0d QUERYs hit, expected %0d", name, hits, queries.size(), expected_hits));
+        if (worst > 60)
+            fail($sformatf("%s: a class 2 QUERY waited %0d cycles to be accepted, limit 60", name, worst));
+        taken = last_answer - start;
+        sends = sends_between(0, start, last_answer);
+        free = free_sends_between(0, start, last_answer);
+        $display("%s: %0d reads and %0d QUERYs answered in %0d cycles, class 0 sent %0d back-invalidations, %0d without a token",
+                 name, reads.size(), queries.size(), taken, sends, free);
+        $display("%s: class 2 QUERYs waited up to %0d cycles to be accepted", name, worst);
+    endtask
+
+    // The reads fill the parking buffer, first with QUERYs of other lines and then with QUERYs
+    // parked behind them on their lines.
+    task automatic run_ignore_stop();
+        string  name;
+        int     class0_set;
+        int     read_set;
+        int     query_set;
+        int     sends;
+        int     free;
+        longint taken;
+        longint worst;
+        name = "ignore_stop";
+        max_cycles = 12000;
+        ack_delay = 4;
+        bring_up();
+        class0_set = new_set();
+        read_set = new_set();
+        query_set = new_set();
+
+        // fill the sets
+        $display("%s: core 1 fills sets %0d and %0d", name, class0_set, read_set);
+        fill_set(class0_set, 1);
+        fill_set(read_set, 1);
+        wait_idle();
+
+        // limit class 0 and bring it to its cap
+        csr_set(BUCKET0, 32'h0000_01FF);
+        spend_token(name, 0, class0_set);
+        wait_idle();
+        cap_class(name, 0, class0_set);
+
+        // present the reads with QUERYs of other lines
+        present_past_stop($sformatf("%s, other lines", name), read_set, query_set, taken, sends, free, worst);
+        $display("FIGURE ignore_stop_cycles %0d", taken);
+        $display("FIGURE ignore_stop_class0_sends %0d", sends);
+        $display("FIGURE ignore_stop_free_sends %0d", free);
+        $display("FIGURE ignore_stop_query_accept_cycles %0d", worst);
+
+        // present them again with QUERYs of their own lines
+        $display("%s: class 0 holds %0d unsent entries", name, unsent_of(0));
+        present_past_stop($sformatf("%s, own lines", name), read_set, -1, taken, sends, free, worst);
+        $display("FIGURE ignore_stop_held_cycles %0d", taken);
+        $display("FIGURE ignore_stop_held_free_sends %0d", free);
+        $display("FIGURE ignore_stop_held_accept_cycles %0d", worst);
+
+        // open the bucket and drain
+        csr_set(BUCKET0, 32'h0);
+        finish_run();
+    endtask
+
     // Top level
 
     initial begin
@@ -1731,6 +2065,9 @@ module sf_class_wait_tb;
             "map_writes_fill": run_map_writes_fill();
             "hold_across_classes": run_hold_across_classes();
             "one_send_per_wait": run_one_send_per_wait();
+            "busy_port": run_busy_port();
+            "older_waiters": run_older_waiters();
+            "ignore_stop": run_ignore_stop();
             default: known = 0;
         endcase
         if (!known) begin

@@ -77,7 +77,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
 | `make review` | Builds the directed review-case bench and runs its ten runs, among them `capped_class`, `capped_ignore` and `behind_s3` for the class stop and four runs written for surviving mutants |
 | `make class-stop` | Builds the directed bench for requests to lines held for a throttled class and runs its five runs |
-| `make class-wait` | Builds the directed bench for reads that wait for their class cap and runs its four runs |
+| `make class-wait` | Builds the directed bench for reads that wait for their class cap and runs its seven runs |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make report-place` | Timing, size and threshold-voltage share of the placed design |

@@ -151,8 +151,8 @@ Results
      - Result
      - Run
    * - Bench, eleven runs on the RTL
-     - all pass, 6.4 s together
-     - ``make bench`` on commit 8cefb7d
+     - all pass, 4.7 s together
+     - ``make bench`` on commit f325b96
    * - Lookup interval
      - 2.000 cycles (limit 2.0)
      - bench ``workload``
@@ -164,7 +164,7 @@ Results
      - bench ``workload``
    * - Mutants
      - 26 of 30 caught (86.7%), 17 of 20 in control logic (85.0%) by the design's own bench, which is the figure that binds at a release (limits 85% and 70%). With the review and class stop benches, 29 of 30 (96.7%) and 19 of 20 (95%)
-     - ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 8cefb7d
+     - ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 2`` on commit f325b96
    * - SRAM clock gates
      - read data held through every stopped cycle, one macro clock edge for each enabled or shift cycle, with the project's models and the kit's views. The check fails on wrappers whose gate is always open
      - ``make sram-gate`` and ``make sram-gate-fault``
@@ -187,7 +187,7 @@ Results
 Mutants
 -------
 
-The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit 8cefb7d the draw is that of commit f1680d3, and the design's own bench catches 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85.0%). It leaves numbers 0, 18, 27, 90 and 110, which the runs below catch, and the survivors 2 and 98. Four runs of the review bench and two of the class stop bench were written for mutants that it left. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list.
+The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit f325b96 the draw is that of commit f1680d3, and the design's own bench catches 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85.0%). It leaves numbers 0, 18, 27, 90 and 110, which the runs below catch, and the survivors 2 and 98. Four runs of the review bench and two of the class stop bench were written for mutants that it left. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ Two survivors change nothing that the ports can show under any stimulus, and no 
 
 A testbench assertion on internal state can't stand in for these two. The sign-off simulates each mutant on a flattened netlist that keeps no RTL hierarchy, and its bench rules keep a bench from reaching inside ``dut``.
 
-With the review and class stop benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit 8cefb7d caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. That run did not yet list the class wait bench. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
+With the review and class stop benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 2`` on commit f325b96 caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. That run listed the first four runs of the class wait bench, which caught no mutant that the other benches left. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
 
 Own checks
 ----------

@@ -57,8 +57,8 @@ What is open:
 | Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench) | the same RTL |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
-| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3; a class 3 QUERY accepted on the cycle it is presented beside a class 0 read parked for its cap with three QUERYs of its line behind it (`make class-wait`, run `cap_wait_query`), on commit 8cefb7d | the same RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 86.7% and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit 8cefb7d) | the same RTL |
+| Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3; a class 3 QUERY accepted on the cycle it is presented beside a class 0 read parked for its cap with three QUERYs of its line behind it (`make class-wait`, run `cap_wait_query`), on commit f325b96 | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 86.7% and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit f325b96) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches (sign-off) | the same RTL |
 | Placed cells | about 50,000 | 79,095 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 79,095 |
 | Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.1% of the core with the macros (sign-off) | the same floorplan |

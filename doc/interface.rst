@@ -218,7 +218,7 @@ What you must do as the requester:
 What you may do:
 
 * Present EVICT and QUERY of core i, and requests of other cores, ahead of a held-back read. The stop does not cover them. The slice orders requests to one line only in their order of acceptance, so the order in which you present a core's requests to one line is yours to keep.
-* Ignore the stop, at a cost in rate (see below). The class's bucket then also stops bounding its back-invalidations while its reads fill the parking buffer.
+* Ignore the stop, at a cost in rate and in the class's bucket bound (see below).
 
 A read that brings a count to 5 on edge n + 1 is seen as a stop on edge n + 3, so at most three more reads of the class are accepted after it, those presented after edges n, n + 1 and n + 2. The level of 5 is the cap of 8 less these three reads, and a stop count never exceeds 8 while you follow the rules. Every read inside the slice can then take a tracker entry within its class's cap, and no read waits for its class. A requester that needs one more edge to react lets one more read in for each extra edge, and those reads are handled like reads presented anyway.
 

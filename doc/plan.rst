@@ -386,7 +386,7 @@ Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power re
 
 The class stop for lines held by a throttled class changes the back-invalidation release (section Eviction tracker and release). Its reason is a failing case. On the RTL before the change, four class 2 QUERYs of a line whose back-invalidation waited for class 0's token kept a class 3 QUERY out of the request port for 213 cycles (``make class-stop``, run ``held_line_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 54 to 57), and one finding changed the RTL. The freeze point moved to the first full pass of that RTL, run 034.
 
-The release for reads that wait for their class cap changes the release and the entry hold again (sections Pipeline and Eviction tracker and release). Its reason is a failing case. On the RTL of run 034, a class 0 read accepted in a class map write's window parked for its cap with three class 2 QUERYs of its line behind it, and a class 3 QUERY of another set was accepted about 200 cycles after it was presented (``make class-wait``, run ``cap_wait_query``). The change was read against the statement of work and the plan (design review rows 58 onward). The freeze point moves to the first full pass of this RTL, run 035, and revision B is proved equivalent to that RTL.
+The release for reads that wait for their class cap changes the release and the entry hold again (sections Pipeline and Eviction tracker and release). Its reason is a failing case. On the RTL of run 034, a class 0 read accepted in a class map write's window parked for its cap with three class 2 QUERYs of its line behind it, and a class 3 QUERY of another set was accepted 193 to 195 cycles after it was presented (``make class-wait``, run ``cap_wait_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 58 to 62), and one finding changed the RTL. The freeze point moves to the first full pass of this RTL, run 035, and revision B is proved equivalent to that RTL.
 
 Revision B
 ----------

@@ -67,7 +67,7 @@ The runs ``capped_class`` and ``capped_ignore`` follow the stop count of every c
      - pass: 2.000 cycles per lookup (1,192 class 1 to 3 and 8 class 0 requests in 2,400 cycles), class 0 reads answered 11 cycles after acceptance without parking, stop count at most 8, ``req_stop`` as expected on every edge. Class 1 alone 2.000 cycles, class 0 alone with four unsent entries 2.807 (``make review`` with the class stop)
    * - ``capped_ignore``
      - The same with sixteen class 0 reads presented at once against the stop: hits answered without parking, misses parked until class 0 sends, nothing lost or reordered
-     - pass: 2.899 cycles per request, six of eight class 0 misses parked, every request answered in order per line (``make review`` with the class stop)
+     - pass: 2.036 cycles per request, six of eight class 0 misses parked, every request answered in order per line (``make review`` on commit f325b96)
    * - ``behind_s3``
      - With class 0 at its cap, a class 0 read that must displace an entry and a class 1 read of its line zero to three cycles behind it. The first is cancelled in S3 and waits for a class 0 send, the second parks behind it and hits after it
      - pass (``make review`` with the class stop)

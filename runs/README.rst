@@ -446,3 +446,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 79,095
      - 11,237
      - 034-closing-run.rst
+   * - 035
+     - f325b96; sign-off with the pending list of f86ca70
+     - empty build folder to GDS, timing ECO (the fourth pass crashed, the first pass's result stands), revision B's ECO, sign-off of both revisions
+     - +1.6 (sign-off, ``func`` at SS)
+     - 0
+     - +8.9
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 80,168
+     - 11,380
+     - 035-closing-run.rst

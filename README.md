@@ -2,56 +2,55 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Routed layout of revision A](runs/034-routed.png)
+![Routed layout of revision A](runs/035-routed.png)
 
-The picture is the final routing image of run 034's revision A after its timing ECO, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
+The picture is the final routing image of run 035's revision A after its timing ECO, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
 
 ## Status
 
-**Release 1.0** (commit 8cd1b0a, run 025) is the last signed-off state: revision A and revision B gave SIGNOFF PASS, and `signoff run --release` passed on both configurations. Its figures are in the records of runs 024 and 025.
+**Release 1.0** (commit 8cd1b0a, run 025) is the last release: revision A and revision B gave SIGNOFF PASS, and `signoff run --release` passed on both configurations. Its figures are in the records of runs 024 and 025.
 
-**The current design is not signed off.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates), and a class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries (plan, section Eviction tracker and release). Run 034 built it from an empty build folder of a clean clone (commit 5d7c9bf; revision B's ECO fixed in commit acc8567; record `runs/034-closing-run.rst`). The timing ECO's fifth pass stopped with an error of the repair (RSZ-0074), so the sign-off judged its fourth pass, and revision B's ECO was run again after its fix. The verdicts:
+**The current design is signed off in both revisions.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates). A class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries, and, at its cap, while one of its reads waits for the cap and holds other requests (plan, section Eviction tracker and release). Run 035 built it from an empty build folder of a clean clone of commit f325b96 (record `runs/035-closing-run.rst`). The timing ECO's fourth pass stopped on a crash of OpenROAD in its fanout count, so the first pass's result is revision A's layout. The verdicts, from `signoff run` on that layout with the pending list of commit f86ca70:
 
-- `SIGNOFF FAIL sf_slice (not signed off): 26 passed; failed: routing, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-- `SIGNOFF FAIL sf_slice_eco (not signed off): 27 passed; failed: routing, slack; not applicable: antenna, rebuilt, levels, faults, record`. Revision B keeps revision A's paths and wires outside its 92 rerouted nets, and with them both failures.
+- `SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+- `SIGNOFF PASS sf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Revision B keeps revision A's cells and wires outside its 91 rerouted nets.
 
-Every failure is now a row of `signoff/pending`. Both runs were made before those rows were written and were not repeated.
+The first sign-off of each revision, made by `make signoff` with the pending list of run 034, failed only because its rows for `slack` and `routing` no longer had a failure under them. Those rows are gone, and `signoff/pending` is empty. `signoff run --release` was not run, and no release is marked.
 
-| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026, before its ECO) | Run 034, revision A after its ECO |
+| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026, before its ECO) | Run 035, revision A after its ECO |
 | --- | --- | --- |
 | Stated macro power | 102.00 mW | 102.00 mW |
 | Macro Liberty internal power | 53.44 mW | 18.45 mW |
 | Macro Liberty switching and leakage | 3.31 mW | 3.13 mW |
-| Clock network | 4.95 mW | 4.74 mW |
-| Registers | 5.37 mW | 5.27 mW |
-| Combinational logic | 9.10 mW | 7.45 mW |
-| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.04 mW |
+| Clock network | 4.95 mW | 4.85 mW |
+| Registers | 5.37 mW | 5.29 mW |
+| Combinational logic | 9.10 mW | 7.65 mW |
+| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.37 mW |
 
 The parts are split by `scripts/power_parts.py` from the sign-off runs' folders. The tag and rank macros draw 1.014 mW of internal power each and the monitor macros 0.052 mW, the share of cycles in which they are enabled. The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
 
 What is open:
 
-- **Setup.** Revision A misses setup in `func` at SS by 18.8 ps on 16 of 24,691 endpoints, from `alloc_line[0]` through the park decision of `sf_issue` into `u_issue.park_line`. The routed layout entered the ECO at -17.7 ps, and the ECO's first pass made it -58.8 ps: its slew repair used the weak `HB*xp67` hold buffers, which the ECO allows for its hold repair, as repeaters on long wires, judged without parasitics. The fourth pass brought it back to -18.8 ps, and the fifth stopped on RSZ-0074.
-- **Routing.** Five router markers on M3 between `_009768_` and the clock net `sf_clock_gate_87_out`, left by the ECO's fourth pass. Its check rounds hold clock nets, so they did not route it again. The kit's DRC and LVS passed.
-- **Class cap with requests behind.** A read of a throttled class that waits for its class cap, with requests of other classes to its line parked behind it, still holds those requests until the class's next token (design review row 54). Such a read exists only when presented against `req_stop` or within three edges of a class map write. The locked testbench's run `throttle` requires this behaviour.
-- **Mutants at a release.** The own bench alone catches 25 of 30 mutants of the current draw (83.3%), under the 85% that binds at a release, since the new expressions changed the draw. With the extra benches the sign-off counts 96.7%.
+- **Setup margin.** Revision A meets setup in `func` at SS by +1.6 ps, from `alloc_line[0]` through the park decision of `sf_issue` into `u_issue.park_id[9]`. The timing views of the SRAMs are typical only, so paths through them are estimates.
+- **The ECO chain.** Its fourth pass crashed (signal 11 in `sta::CheckFanouts::check`) while checking an input that met its timing and slew limits, and the fifth did not run. The chain kept the first pass's result, as it is built to do.
+- **Ignoring `req_stop`.** A class whose reads are presented against its stop and fill the parking buffer sends without tokens, so its bucket no longer bounds it (interface specification, section Class stop; `make class-wait`, run `ignore_stop`: 35 of 40 sends without a token).
 - **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
-- `signoff run --release` was not run, and nothing is marked as a release.
+- **Release.** `signoff run --release` was not run, and nothing is marked as a release. The own bench alone catches 86.7% of the mutant draw and 85.0% in control logic (commit f325b96), one mutant above the 85% bar.
 
-| Target | Specification | Run 034, revision A | Run 034, revision B |
+| Target | Specification | Run 035, revision A | Run 035, revision B |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | -18.8 ps in `func` at SS on 16 endpoints: miss (sign-off); TT +202.0 ps, FF +266.9 ps | -18.8 ps in `func` at SS on 16 endpoints, the same paths: miss (sign-off) |
-| Hold | at SS, TT and FF in every mode | +1.8 ps, shift at SS: pass (sign-off) | +1.5 ps: pass (sign-off) |
-| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 302.0 ps on clk, 283.9 ps on ctl_clk at SS (`make clock-report-final`) | 302.0 ps on clk at SS, revision A's tree (`make clock-report-b`) |
-| Port registers | within 55.6 ps of the mean arrival on clk | 40.3 ps at SS (`make clock-report-final`); passed by the sign-off command | passed (`make clock-report-b`) |
-| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 51.2 ps (sign-off) | pass, 51.9 ps (sign-off) |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +1.6 ps in `func` at SS: pass (sign-off); TT +218.9 ps, FF +304.4 ps | +1.6 ps in `func` at SS, the same path: pass (sign-off); TT +219.1 ps, FF +304.0 ps |
+| Hold | at SS, TT and FF in every mode | +8.9 ps at FF: pass (sign-off) | +8.8 ps at FF: pass (sign-off) |
+| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 301.0 ps on clk, 305.4 ps on ctl_clk at SS (`make clock-report-final`) | 301.0 ps on clk at SS, revision A's tree (`make clock-report-b`) |
+| Port registers | within 55.6 ps of the mean arrival on clk | 36.8 ps at SS (`make clock-report-final`); passed by the sign-off command | passed (`make clock-report-b`) |
+| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 53.2 ps (sign-off) | pass, 53.2 ps (sign-off) |
 | Slew, capacitance, fanout | 320 ps | none over (sign-off) | none over (sign-off) |
-| Static IR drop | at most 3% per rail | 0.84% at 141.0 mW at SS (sign-off) | 0.84% at 141.0 mW at SS (sign-off) |
-| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | DRC and LVS pass (sign-off); routing fails on 5 router markers on M3; antennas not applicable, the kit has no antenna rules | as revision A: DRC and LVS pass, routing fails on the same 5 markers (sign-off) |
+| Static IR drop | at most 3% per rail | 1.04% at 141.4 mW at SS (sign-off) | 1.04% at 141.4 mW at SS (sign-off) |
+| DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | routing, DRC and LVS pass, 0 router violations (sign-off); antennas not applicable, the kit has no antenna rules | as revision A: routing, DRC and LVS pass (sign-off) |
 | Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the RTL, and the frozen table against revision A's layout (sign-off) |
 | Gate-level simulation | the bench passes on the final netlist | pass (sign-off) | pass (sign-off) |
-| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge (`make check-floorplan-b`); 1 of 79,095 cells changed, a Vt swap (`make eco-share`); 92 nets rerouted in a window, no violation, no marker on them in the check round |
-| SLVT share | at most 25% of cells | 9.0% of 79,095 cells (`make check-vt`) | 9.0% (`make check-vt-b`) |
+| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge (`make check-floorplan-b`); 0 of 80,168 cells changed (`make eco-share`); 91 nets rerouted in a window, no marker on them in the check round |
+| SLVT share | at most 25% of cells | 8.7% of 80,168 cells (`make check-vt`) | 8.7% (`make check-vt-b`) |
 | Floorplan, pin sides, scan chains | as planned | pass (`make check-floorplan-final`) | pass, revision B's pin sides (`make check-floorplan-b`) |
 | Scan shift | every chain shifts | pass, 2,450 bits over 8 chains (`make scan-shift`) | pass (`make scan-shift-b`) |
 | Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench) | the same RTL |
@@ -60,10 +59,10 @@ What is open:
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3; a class 3 QUERY accepted on the cycle it is presented beside a class 0 read parked for its cap with three QUERYs of its line behind it (`make class-wait`, run `cap_wait_query`), on commit f325b96 | the same RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 86.7% and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit f325b96) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches (sign-off) | the same RTL |
-| Placed cells | about 50,000 | 79,095 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 79,095 |
-| Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.1% of the core with the macros (sign-off) | the same floorplan |
+| Placed cells | about 50,000 | 80,168 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 80,168 |
+| Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.3% of the core with the macros (sign-off) | the same floorplan |
 
-Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 034. The own checks are those of run 034's steps. The `capped_class`, `capped_shared_sets` and `cap_wait_query` figures come from `make review`, `make class-stop` and `make class-wait` as the row says.
+Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 035, after the pending rows of run 034 were removed. The own checks are those of run 035's steps. The `capped_class`, `capped_shared_sets` and `cap_wait_query` figures come from `make review`, `make class-stop` and `make class-wait` as the row says.
 
 ## Tools
 
@@ -91,7 +90,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make signoff` | Rebuilds revision A from the sources to GDS, closes it by the timing ECO (`make eco`), builds revision B from the closed layout (`make eco-b`), then runs the sign-off command, the views and the own checks of both revisions side by side, each with its log in `build/signoff_steps`. `SIGNOFF_RECORD=--record` writes the figures of both into `runs/signoff.csv`. It takes hours and runs outside CI |
 | `make grid-trial` | Replaces the power grid of a routed database with the one that `flow/pdn.tcl` builds and runs the sign-off command's drop analysis on it, to judge a grid before a full run |
 | `make bumps` | Writes the supply bump points of the sign-off configuration from the grid's M9 straps |
-| `make eco` | Timing ECO on the routed layout with its extraction, as the flow variant `eco`, in one pass for each mode of `ECO_MODES` (flow, shift, capture, flow, flow): the flow's passes repair slew, setup and hold, the test-mode passes repair only the hold misses of the test clocking, and the later flow passes repair on the extraction of the earlier passes' changes, which each repair judges without parasitics. Each pass repairs and places the new cells with the flow's padding, releases the held nets whose M1 or M2 wiring lies over a placed cell (their guides drawn from their wires), routes only the changed and released nets in a window of the layout with every other net held, splices them back, runs the router's checker around them and routes the nets of its markers between a routed net and a second net or cell again in the same way (at most `ECO_CHECK_ROUNDS`, 3, rounds, clock nets held), then fills and extracts, so that the next pass judges the rerouted nets on their extraction; a pass whose input meets its mode's limits repairs nothing, and a pass that changes no cell keeps its input. The result is revision A's signed-off layout, which `signoff run signoff/sf_slice.toml` judges (`-D variant=base` judges the routed layout before it). `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
+| `make eco` | Timing ECO on the routed layout with its extraction, as the flow variant `eco`, in one pass for each mode of `ECO_MODES` (flow, shift, capture, flow, flow): the flow's passes repair slew, setup and hold, the test-mode passes repair only the hold misses of the test clocking, and the later flow passes repair on the extraction of the earlier passes' changes, which each repair judges without parasitics. Each pass repairs and places the new cells with the flow's padding, releases the held nets whose M1 or M2 wiring lies over a placed cell (their guides drawn from their wires), routes only the changed and released nets in a window of the layout with every other net held, splices them back, runs the router's checker around them and routes the nets of its markers between a routed net and a second net or cell again in the same way (at most `ECO_CHECK_ROUNDS`, 3, rounds, clock nets held), then fills and extracts, so that the next pass judges the rerouted nets on their extraction; a pass whose input meets its mode's limits repairs nothing, and a pass that changes no cell keeps its input. The hold buffers (`HB*xp67`) serve only the hold repair. A pass after the first that stops on a tool error ends the chain with the result of the pass before it and says so in `6_0_eco_stopped.txt`. The result is revision A's signed-off layout, which `signoff run signoff/sf_slice.toml` judges (`-D variant=base` judges the routed layout before it). `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
 | `make eco-b` | Revision B (`sf_slice_eco`) as an ECO on revision A's closed layout: the back-invalidate and acknowledge pins move to the north edge, their paths are repaired, and only the changed nets are routed; `ECO_B_BASE` names another routed base. `signoff run signoff/sf_slice_eco.toml` judges it against the locked limits, its own targets and a frozen table of the base |
 | `make port-report` | Worst slack of each port group at one corner, for the revision B budgets |
 | `make views`, `make views-b` | Hand-off views of the signed-off layout of revision A or B, into `build/views/revision_a` or `revision_b`: GDS, netlist, LEF abstract, SDC of each mode, and SPEF and Liberty timing model for SS and FF |

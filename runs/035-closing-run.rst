@@ -147,7 +147,20 @@ Figures before and after
 What was not run
 ----------------
 
-The ECO's fourth pass crashed before its repair, and the fifth did not run. ``make -o eco signoff`` ended with ``signoff: 17 passed, 2 failed`` and rc 2, the two being the first sign-offs with the stale pending rows, and the first sign-off of revision B was stopped by hand after 21 checks. The sign-off of the routed layout before the ECO (``-D variant=base``) and ``signoff run --release`` were not run.
+The ECO's fourth pass crashed before its repair, and the fifth did not run. ``make -o eco signoff`` ended with ``signoff: 17 passed, 2 failed`` and rc 2, the two being the first sign-offs with the stale pending rows, and the first sign-off of revision B was stopped by hand after 21 checks. The sign-off of the routed layout before the ECO (``-D variant=base``) was not run.
+
+Release bars
+------------
+
+``signoff run signoff/sf_slice.toml --release -j 6`` on the same layout, from the clone of commit f86ca70::
+
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same for ``signoff/sf_slice_eco.toml`` failed only its ``record`` check (``eco_changed_pct: 0, recorded as 0.0012643``, and the same for ``eco_resized_pct``), because the clone's ``runs/signoff.csv`` had been set back to run 034's figures before the run. Run again from the clone brought to commit 2fe7110, whose ``runs/signoff.csv`` holds run 035's figures::
+
+   SIGNOFF PASS sf_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+No release is marked.
 
 Layout
 ------

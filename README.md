@@ -15,7 +15,7 @@ The picture is the final routing image of run 035's revision A after its timing 
 - `SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 - `SIGNOFF PASS sf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Revision B keeps revision A's cells and wires outside its 91 rerouted nets.
 
-The first sign-off of each revision, made by `make signoff` with the pending list of run 034, failed only because its rows for `slack` and `routing` no longer had a failure under them. Those rows are gone, and `signoff/pending` is empty. `signoff run --release` was not run, and no release is marked.
+The first sign-off of each revision, made by `make signoff` with the pending list of run 034, failed only because its rows for `slack` and `routing` no longer had a failure under them. Those rows are gone, and `signoff/pending` is empty. `signoff run --release` on the same layouts gave `SIGNOFF PASS sf_slice: 29 passed` and `SIGNOFF PASS sf_slice_eco: 30 passed` (record of run 035, section Release bars). No release is marked.
 
 | Power part, sign-off power report at SS on the workload | Release 1.0 (run 026, before its ECO) | Run 035, revision A after its ECO |
 | --- | --- | --- |
@@ -35,7 +35,7 @@ What is open:
 - **The ECO chain.** Its fourth pass crashed (signal 11 in `sta::CheckFanouts::check`) while checking an input that met its timing and slew limits, and the fifth did not run. The chain kept the first pass's result, as it is built to do.
 - **Ignoring `req_stop`.** A class whose reads are presented against its stop and fill the parking buffer sends without tokens, so its bucket no longer bounds it (interface specification, section Class stop; `make class-wait`, run `ignore_stop`: 35 of 40 sends without a token).
 - **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
-- **Release.** `signoff run --release` was not run, and nothing is marked as a release. The own bench alone catches 86.7% of the mutant draw and 85.0% in control logic (commit f325b96), one mutant above the 85% bar.
+- **Release.** Nothing is marked as a release. The own bench alone catches 86.7% of the mutant draw and 85.0% in control logic (commit f325b96), one mutant above the 85% bar.
 
 | Target | Specification | Run 035, revision A | Run 035, revision B |
 | --- | --- | --- | --- |

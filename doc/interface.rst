@@ -176,7 +176,7 @@ A request is parked, and takes effect later, when at its lookup:
 * an older parked request has the same line, or
 * it is a READ_SHARED or READ_UNIQUE that must displace a valid entry (it misses, every way of the set is valid and no entry of the set has a parity error), and no tracker entry can be taken for it, because its class already has eight tracker entries whose back-invalidation has not been sent, or because every entry is in use or taken. Both counts include entries taken by lookups in flight.
 
-A read that hits, fills an invalid way or meets a parity error never waits for a tracker entry, whatever its class, and neither does an EVICT or a QUERY. A request to a held line parks even when its set has a parity error, and gets the broadcast when it takes effect. A parked request takes effect after the tracker entry it waits for is freed, or once an entry can be taken for it. Reads parked for want of an entry are served oldest first. As soon as an entry can be taken for the oldest of them, that entry is held for it and counts as taken, and a read that newly needs an entry in that cycle is parked as well, so a waiting read is never passed over. The read then replays and takes the held entry, or gives it back when it no longer needs one. Parked requests are replayed oldest first. A replayed request that must park again keeps its place and age, and a younger request to its line parks behind it. Requests to one line therefore take effect in the order of acceptance. Requests to different lines may be answered out of request order, and ``rsp_id`` identifies them. Up to four requests can be parked. While the parking buffer is full, requests already accepted wait in the request queue, and the request port stops accepting. ``req_stop`` keeps reads that wait for their class out of the parking buffer (see Class stop).
+A read that hits, fills an invalid way or meets a parity error never waits for a tracker entry, whatever its class, and neither does an EVICT or a QUERY. A request to a held line parks even when its set has a parity error, and gets the broadcast when it takes effect. A parked request takes effect after the tracker entry it waits for is freed, or once an entry can be taken for it. Reads parked for want of an entry are served oldest first within their class. As soon as an entry can be taken for the oldest waiting read of a class with room, that entry is held for it and counts as taken, and a read that newly needs an entry in that cycle is parked as well, so a waiting read is never passed over by a read of its class. The read then replays and takes the held entry, or gives it back when it no longer needs one. Parked requests are replayed oldest first. A replayed request that must park again keeps its place and age, and a younger request to its line parks behind it. Requests to one line therefore take effect in the order of acceptance. Requests to different lines may be answered out of request order, and ``rsp_id`` identifies them. Up to four requests can be parked. While the parking buffer is full, requests already accepted wait in the request queue, and the request port stops accepting. ``req_stop`` keeps reads that wait for their class out of the parking buffer (see Class stop).
 
 A lookup that follows another one to the same set sees that lookup's result. No order rule depends on timing beyond the rules above.
 

@@ -104,7 +104,7 @@ The pipeline closes its hazards as follows:
 * S1 reserves one response slot for every lookup, counting those still in S2 to S4. A cancelled lookup goes on to S4 without effect and returns its slot there.
 * A tracker entry is taken in S3, and only by a read that must displace a valid entry (no hit, no invalid way, no parity error in the set). The hit bits and way valid bits are S2 registers, so the check is a few gates beside the least-recent search. The entry counts are registered and lookups are at least two cycles apart, so the next lookup's S3 sees the entry just taken. Nothing cancels a lookup after S3, so an entry taken there is always allocated in S4 and never returned.
 * Each class may hold at most eight tracker entries whose back-invalidation has not been sent, entries taken or held included. A read that must displace a valid entry while its class is at that cap, or while every entry is in use or taken, is cancelled in S3 and parked until an entry can be taken for it. A class held back by its token bucket therefore cannot fill the tracker for the others, and its hits still complete.
-* When a read waits in the parking buffer for an entry, the oldest such read of a class with room has an entry held for it in the first cycle in which one can be taken, so a read never waits behind a read of another class. The hold counts as taken, and in that cycle a new read in S3 is refused an entry, so a waiting read cannot be passed over. One entry is held per cycle, and only the read holding it is woken by it. It replays and takes the held entry in S3, or gives it back in S3 when it hits, finds an invalid way or was cancelled on its line. The hold is formed from registered counts and parking state only.
+* When a read waits in the parking buffer for an entry, the oldest such read of a class with room has an entry held for it in the first cycle in which one can be taken, so a read never waits behind a read of another class. The hold counts as taken, and in that cycle a new read in S3 is refused an entry, so a waiting read cannot be passed over by a read of its class. One entry is held per cycle, and only the read holding it is woken by it. It replays and takes the held entry in S3, or gives it back in S3 when it hits, finds an invalid way or was cancelled on its line. The hold is formed from registered counts and parking state only.
 * A read cancelled in S3 reaches the parking buffer at the end of S3. S1 compares the line of the lookup it issues with the line of a new read in S3 and registers the result. In S2 that lookup is cancelled and parked behind the older one if the older one was cancelled in S3, which S4 holds as a register. The older read was appended on the edge before, so it is ahead in the buffer. A lookup issued one cycle later finds the older read in the parking buffer. No path runs from the S3 entry check to S1.
 * A new lookup from the queue issues only when the parking buffer has a free entry for it after counting one for a new read in S3 that may still be cancelled there. That is a read whose class has no room in the registered entry counts, or any new read in a cycle in which an entry is held. Both terms are registered, so the issue path gains a few gates and no path from the S3 entry check. A replay keeps its own entry. At most one lookup parks on any edge, because S2 and S3 never hold lookups at once.
 

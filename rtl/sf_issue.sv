@@ -707,11 +707,10 @@ module sf_issue #(
     end
 
     // Name each class with a read parked on it that holds other requests: a younger
-    // request of its line waits behind it, or every parking entry waits for a class and
-    // the request port is closed. The release lets such a class send without a token.
+    // request of its line waits behind it, or the parking buffer is full, which closes the
+    // request port and the issue of new requests. The release lets such a class send
+    // without a token.
     always_comb begin
-        logic all_on_class;
-        all_on_class = &hold_waiting;
         class_waited = '0;
         for (int i = 0; i < PARK; i++) begin
             logic followed;
@@ -721,7 +720,7 @@ module sf_issue #(
                     followed = followed | (park_valid[j] & (park_line[j] == park_line[i]));
                 end
             end
-            if (hold_waiting[i] && (followed || all_on_class)) begin
+            if (hold_waiting[i] && (followed || park_full)) begin
                 class_waited[park_class[i]] = 1'b1;
             end
         end

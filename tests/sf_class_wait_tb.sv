@@ -204,6 +204,8 @@ module sf_class_wait_tb;
     logic         ack_taken;
     int           ack_delay;
     int           ack_jitter;
+    int           slow_ack_set;
+    int           slow_ack_delay;
     logic [31:0]  stop_seen;
     logic         core_running;
 
@@ -450,7 +452,11 @@ module sf_class_wait_tb;
                 acknowledge_t ack;
                 ack.id = record.id;
                 ack.core = 5'(core);
-                ack.due = cycle + ack_delay + (ack_jitter > 0 ? random_below(ack_jitter + 1) : 0);
+                // the lines of one set may be acknowledged after a round trip of their own
+                if (slow_ack_set >= 0 && int'(record.addr[8:0]) == slow_ack_set)
+                    ack.due = cycle + slow_ack_delay;
+                else
+                    ack.due = cycle + ack_delay + (ack_jitter > 0 ? random_below(ack_jitter + 1) : 0);
                 ack_queue.push_back(ack);
             end
         end
@@ -1047,6 +1053,8 @@ module sf_class_wait_tb;
         ack_taken = 0;
         ack_delay = 4;
         ack_jitter = 0;
+        slow_ack_set = -1;
+        slow_ack_delay = 0;
         stop_seen = '0;
         core_running = 0;
         axi_lock = 0;
@@ -2019,6 +2027,136 @@ module sf_class_wait_tb;
         finish_run();
     endtask
 
+    // Cap wait beside QUERYs that wait for their entries
+
+    // Park three class 2 QUERYs of the lines that class 3 reads displace, whose acknowledges
+    // come after the slow round trip, and return the ids of the QUERYs
+    task automatic park_queries(string name, int set_index, output int queries [3]);
+        int reads [3];
+        for (int i = 0; i < 3; i++) reads[i] = push_request(new_line(set_index), READ_SHARED, 5'(3 + 4 * i));
+        for (int i = 0; i < 3; i++) wait_response(reads[i], 200);
+        for (int i = 0; i < 3; i++) begin
+            BiRecord record;
+            queries[i] = -1;
+            if (!displaced_of[reads[i]]) begin
+                fail($sformatf("%s: class 3 read %0d displaced nothing", name, i + 1));
+            end else begin
+                wait_sent(victim_of[reads[i]], 40, record);
+                queries[i] = push_request(victim_of[reads[i]], QUERY, 5'(2 + 4 * i));
+            end
+        end
+        for (int i = 0; i < 3; i++) if (queries[i] >= 0) wait_accept(queries[i], 40);
+        $display("%s: class 2 QUERYs of the displaced lines accepted on %0d %0d %0d", name,
+                 accept_cycle_of[queries[0]], accept_cycle_of[queries[1]], accept_cycle_of[queries[2]]);
+    endtask
+
+    // One seed of full_park_wait: a read waiting for its class shares the parking buffer with
+    // three QUERYs that wait for their entries to be freed
+    task automatic full_park_case(int seed, int round_trip, output longint reference_wait, output longint query_wait);
+        string       name;
+        int          first_set;
+        int          second_set;
+        int          third_set;
+        int          fourth_set;
+        int          read;
+        int          queries [3];
+        int          probe;
+        int          free;
+        longint      map_edge;
+        longint      last_query;
+        name = $sformatf("full_park_wait seed %0d", seed);
+        seed_random(seed);
+        ack_delay = 4;
+        ack_jitter = 0;
+        first_set = new_set();
+        second_set = new_set();
+        third_set = new_set();
+        fourth_set = new_set();
+        slow_ack_set = third_set;
+        slow_ack_delay = round_trip;
+
+        // fill the sets
+        $display("%s: core 1 fills set %0d, core 2 sets %0d and %0d, acknowledges of set %0d after %0d cycles", name,
+                 first_set, second_set, third_set, third_set, round_trip);
+        fill_set(first_set, 1);
+        fill_set(second_set, 2);
+        fill_set(third_set, 2);
+        wait_idle();
+
+        // reference: the class 3 QUERY beside three parked QUERYs and no limit
+        park_queries($sformatf("%s reference", name), third_set, queries);
+        last_query = accept_cycle_of[queries[2]];
+        while (cycle < last_query + 20) @(sampled);
+        probe_query($sformatf("%s reference", name), fourth_set, 20, probe, reference_wait);
+        wait_idle();
+
+        // limit class 0, spend its token and bring it to its cap
+        csr_set(BUCKET0, 32'h0000_01FF);
+        spend_token(name, 0, first_set);
+        wait_idle();
+        cap_class(name, 0, first_set);
+
+        // move core 1 into class 0 and present its read right after edge w + 1
+        csr_set_edge(CLASS_MAP0, 32'hE4E4E4E0, map_edge);
+        read = push_request(new_line(second_set), READ_SHARED, 5'd1);
+        wait_accept(read, 40);
+        check_accepted_on(name, read, map_edge + 2);
+        $display("%s: CLASS_MAP0 on edge w = %0d, read of core 1 accepted on %0d", name, map_edge,
+                 accept_cycle_of[read]);
+
+        // park three QUERYs beside it and present the class 3 QUERY 20 cycles after the last
+        park_queries(name, third_set, queries);
+        if (!id_busy[read]) fail($sformatf("%s: the read of core 1 answered while class 0 is at its cap", name));
+        last_query = accept_cycle_of[queries[2]];
+        while (cycle < last_query + 20) @(sampled);
+        probe_query(name, fourth_set, 20, probe, query_wait);
+
+        // check the answers and the sends of class 0 for the wait
+        wait_response(read, 1000);
+        for (int i = 0; i < 3; i++) if (queries[i] >= 0) wait_response(queries[i], 1000);
+        wait_response(probe, 1000);
+        cycles(8);
+        if (!displaced_of[read] || victim_class_of[read] != 2)
+            fail($sformatf("%s: read of core 1 displaced %0s, expected a class 2 line", name,
+                           displaced_of[read] ? $sformatf("a class %0d line", victim_class_of[read]) : "nothing"));
+        free = free_sends_between(0, map_edge, answer_cycle_of[read]);
+        $display("%s: read of core 1 answered on cycle %0d, class 0 sent %0d back-invalidations without a token", name,
+                 answer_cycle_of[read], free);
+        if (free != 1)
+            fail($sformatf("%s: class 0 sent %0d back-invalidations without a token for the read, expected 1", name,
+                           free));
+
+        // open the bucket, drain and restore the class map
+        csr_set(BUCKET0, 32'h0);
+        wait_idle();
+        csr_set(CLASS_MAP0, 32'hE4E4E4E4);
+        wait_idle();
+        slow_ack_set = -1;
+    endtask
+
+    task automatic run_full_park_wait();
+        int     seed;
+        int     seed_count;
+        int     round_trip;
+        longint reference_wait;
+        longint query_wait;
+        longint worst;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("seeds=%d", seed_count)) seed_count = 4;
+        if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 200;
+        max_cycles = (5000 + 4 * round_trip) * (seed_count + 1);
+        worst = 0;
+        bring_up();
+        for (int i = 0; i < seed_count; i++) begin
+            full_park_case(seed + i, round_trip, reference_wait, query_wait);
+            $display("FIGURE full_park_wait_seed%0d_reference_cycles %0d", seed + i, reference_wait);
+            $display("FIGURE full_park_wait_seed%0d_accept_cycles %0d", seed + i, query_wait);
+            if (query_wait > worst) worst = query_wait;
+        end
+        $display("FIGURE full_park_wait_accept_cycles %0d", worst);
+        finish_run();
+    endtask
+
     // Top level
 
     initial begin
@@ -2068,6 +2206,7 @@ module sf_class_wait_tb;
             "busy_port": run_busy_port();
             "older_waiters": run_older_waiters();
             "ignore_stop": run_ignore_stop();
+            "full_park_wait": run_full_park_wait();
             default: known = 0;
         endcase
         if (!known) begin

@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032. Rows 54 to 57 come from a reading of the back-invalidation release change, under which a class may also send while a parked request waits for one of its unsent tracker entries, against the statement of work, the plan and the interface specification, by a reviewer with no part in it. The reviewer confirmed rows 54 and 55 by directed simulation of the changed RTL and reported before the closing run 034 started. Row 56 changed the RTL. Rows 58 to 62 come from a reading of the release for reads that wait for their class cap against the statement of work, the plan and the interface specification, by a reviewer with no part in it, who confirmed rows 58 to 60 by directed simulation. It reported while a first start of the closing run was in global routing. That start was stopped, and row 58 changed the RTL before run 035.
+The plan was reviewed before design work by reviewers who had no part in it and got only the statement of work and the plan. They worked concrete cases through it and reported the faults they could show. Each finding below was fixed in the plan, and each names the test or run that covers it. Where that test does not yet exist or does not yet pass, the last column says so. Rows 17 to 22 come from a second reading of the plan against the statement of work, after the RTL was written. Each was run on the design as it stood, and the fix column says whether the design changed. Rows 38 to 44 come from a reading of the SRAM clock gates of release 1.1 against the statement of work, the plan's changed sections and the interface specification, by a reviewer with no part in the change. It reported after the change had been taken through the tree stage once and while the closing run was under way, and none of its findings changed the RTL or the flow. Rows 45 to 53 come from a reading of the next change of the clock structure (each SRAM clock gate fed from the trunk level above its tap, ungated leaf buffers within 50 um, and no ``scan_en`` setup budget in the flow's mode) against the same documents and run 028's sign-off output, by another reviewer with no part in it. It reported while run 030 took the change through global routing and run 032 was building it from an empty folder, so its findings changed the plan and comments but not the flow of run 032. Rows 54 to 57 come from a reading of the back-invalidation release change, under which a class may also send while a parked request waits for one of its unsent tracker entries, against the statement of work, the plan and the interface specification, by a reviewer with no part in it. The reviewer confirmed rows 54 and 55 by directed simulation of the changed RTL and reported before the closing run 034 started. Row 56 changed the RTL. Rows 58 to 62 come from a reading of the release for reads that wait for their class cap against the statement of work, the plan and the interface specification, by a reviewer with no part in it, who confirmed rows 58 to 60 by directed simulation. It reported while a first start of the closing run was in global routing. That start was stopped, and row 58 changed the RTL before run 035. Row 63 is the case that widened that release to a full parking buffer. Rows 64 to 67 come from a reading of that change (commit c222c8a) against the same documents by a reviewer with no part in it, who confirmed rows 64 to 66 by directed simulation. It reported while the closing run 036 was in placement, and none of its findings changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
    * - 54
      - A read of a class held back by its bucket that waits for its class cap, with requests of other classes to its line parked behind it, still stops every class. One class 0 read parked for want of an entry and three class 2 QUERYs of its line fill the parking buffer, and a class 3 QUERY is accepted 209 cycles later (1 cycle with ``BUCKET0`` at 0). The QUERYs wait for no tracker entry, so they mark none.
      - high
-     - A class at its cap sends one entry without a token for a read that waits for its class with a younger request of its line behind it, or while every parking entry holds such a read, and the entry hold goes to the oldest read of a class with room. The testbench's run ``throttle`` tops class 3 up to its cap where such a send can take it below, and passes.
+     - A class at its cap sends one entry without a token for a read that waits for its class with a younger request of its line behind it, or while the parking buffer is full (row 63), and the entry hold goes to the oldest read of a class with room. The testbench's run ``throttle`` tops class 3 up to its cap where such a send can take it below, and passes.
      - ``make class-wait`` (runs ``cap_wait_query``, ``map_writes_fill``, ``hold_across_classes`` and ``one_send_per_wait``), ``make bench``
    * - 55
      - The interface said that a class held back by its bucket delays the requests to its lines no longer than a class without a limit would. The send starts only when a request parks, so the request waits a whole acknowledge round trip from then: four QUERYs of unsent class 0 lines, parked 120 cycles after the lines were displaced, are answered 213 to 222 cycles after acceptance (82 to 91 with ``BUCKET0`` at 0, 200-cycle round trip).
@@ -354,3 +354,28 @@ The fix of row 21 changed the architecture, so the changed sections of the plan 
      - low
      - The bench and the target are in the tree, and run 035 is recorded in ``runs/``.
      - Run 035
+   * - 63
+     - A read that waits for its class cap beside requests parked for other reasons still stops every class. A class 0 read accepted on edge w + 2 of a class map write parks for its cap, three class 2 QUERYs of lines whose acknowledges take 200 cycles fill the parking buffer beside it, and a class 3 QUERY of another set is accepted 180 cycles after it is presented (185 cycles with 400-cycle acknowledges), on class 0's next token. The send needed every parking entry to hold a read that waits for its class.
+     - high
+     - A class at its cap also sends without a token while one of its reads waits for the class and the parking buffer is full, whatever the other entries wait for. The entry goes to the oldest waiting read of the class, so the class sends at most once for each of its reads that waits.
+     - ``make class-wait``, run ``full_park_wait``: accepted on the cycle it is presented on commit c222c8a, 180 cycles on commit f325b96
+   * - 64
+     - At commit c222c8a the interface specification (sections Class stop and Back-invalidation and acknowledge) and the plan (section Eviction tracker and release) still named the old condition, so a bench written from them would count the new send as a bucket violation. With 30-cycle acknowledges, ``full_park_wait`` shows one such send while the other entries hold QUERYs that wait for their entries.
+     - medium
+     - The three passages name the full parking buffer and state the bound per waiting read.
+     - None needed
+   * - 65
+     - The parking buffer stays full while the read that a send served replays, so the next waiting read of its class names the class again and it sends a second time before the first read leaves. Three reads of a class map write and one QUERY waiting for 200-cycle acknowledges gave sends without a token on cycles 470 and 476, and the buffer fell to three entries on cycle 477.
+     - low
+     - None in the RTL. The second send serves the next waiting read, so the class still sends at most once for each of its reads that waits, and at most three times for each class map write or control reset while you follow ``req_stop``. The interface states that bound.
+     - ``make class-wait``, runs ``window_queries`` (three sends for three reads, served oldest first) and ``two_capped`` (two classes at their caps, one send each)
+   * - 66
+     - The figures of ``ignore_stop`` (35 of 40 sends without a token, QUERYs within 14 cycles) and of ``capped_ignore`` (2.036 cycles per request) were those of the RTL before the change, and the plan's section Class cap and request stop still said that the ports wait for the capped class's token and that ignoring the stop costs only rate.
+     - low
+     - The figures of commit c222c8a (37 of 40, 3 cycles, 2.027 cycles per request) are in the integration notes, the verification plan and the README, and the plan's section is corrected.
+     - ``make class-wait``, run ``ignore_stop``; ``make review``, run ``capped_ignore``
+   * - 67
+     - The change had no review row, no sentence in the plan's RTL freeze and no closing run, and ``full_park_wait`` listed no figure from the RTL before it with the committed bench.
+     - low
+     - Rows 63 to 67, the plan's section RTL freeze, the verification plan's figures from the committed bench, and closing run 036.
+     - Run 036

@@ -76,7 +76,7 @@ Request stop
 * Decide what to present after an edge from ``req_stop`` as sampled on that edge. While you sample ``req_stop[i]`` high, present no new READ_SHARED or READ_UNIQUE of core i. A read already presented stays valid until it is accepted.
 * You may present EVICT and QUERY of core i, and requests of other cores, ahead of a held-back read. The slice orders requests to one line only in their order of acceptance, so keep the order of a core's requests to one line yourself.
 
-An arbiter that takes one more edge to react lets one more read of a stopped class in for each extra edge. The slice stays correct when ``req_stop`` is ignored or left unconnected: a read of a stopped class is accepted, and only a read that must displace an entry while its class is at its cap waits in the parking buffer. Four such reads stop the request port for every class until the class sends a back-invalidation, which it then does without a token, so the cost is rate and the class's bucket bound while its reads fill the parking buffer. In the review bench's run ``capped_ignore`` the request rate fell to one request every 2.036 cycles, against 2.000 in run ``capped_class``, where the stop is followed (``make review`` on commit f325b96).
+An arbiter that takes one more edge to react lets one more read of a stopped class in for each extra edge. The slice stays correct when ``req_stop`` is ignored or left unconnected: a read of a stopped class is accepted, and only a read that must displace an entry while its class is at its cap waits in the parking buffer. Four such reads stop the request port for every class until the class sends a back-invalidation, which it then does without a token, so the cost is rate and the class's bucket bound while its reads fill the parking buffer. In the review bench's run ``capped_ignore`` the request rate fell to one request every 2.027 cycles, against 2.000 in run ``capped_class``, where the stop is followed (``make review`` on commit c222c8a).
 
 Port timing
 -----------

@@ -224,7 +224,7 @@ A read that brings a count to 5 on edge n + 1 is seen as a stop on edge n + 3, s
 
 A read of a stopped core that you present anyway is accepted and counted. If it must displace a valid entry while its class holds eight unsent entries, it is parked until an entry can be taken for its class. An entry is held for the oldest waiting read of a class with room, so a read never waits for another class. When such reads fill the parking buffer, the request port stops accepting for every class until one of them takes effect. The classes among them that are at their caps may then send without a token, and the first such send lets a read take effect and opens the port. No request is lost, and the order rules above still hold. A top level that leaves ``req_stop`` unconnected therefore loses rate while a class is at its cap. When reads that wait for their classes fill the parking buffer, their classes send without tokens (see Back-invalidation and acknowledge), so such a top level also loses the bucket's bound for a class whose reads it presents against the stop. When the stop is ignored, a count can reach 18 (eight unsent entries, and ten reads in the port register, request queue, parking buffer and pipeline), and it is held in 5 bits.
 
-A write to ``CLASS_MAP0`` or ``CLASS_MAP1`` takes effect on one ``clk`` edge w, the edge on which ``axi_bvalid`` rises for the write. Requests accepted on edge w or later get the new class, and ``req_stop`` follows the new map from edge w + 1. Reads of a core that changes class and that are accepted on edges w, w + 1 and w + 2 were presented before you could see its new stop bit, so the new class can count up to three reads beyond the bound above. They are handled like reads presented anyway. Such a read waits for its class only until a younger request of its line parks behind it, or until reads waiting for their classes fill the parking buffer, because the class then sends without a token (see Back-invalidation and acknowledge). After a control reset the same holds, with w the first ``ctl_clk`` edge after ``ctl_clk`` restarts, on which the class map takes its reset value.
+A write to ``CLASS_MAP0`` or ``CLASS_MAP1`` takes effect on one ``clk`` edge w, the edge on which ``axi_bvalid`` rises for the write. Requests accepted on edge w or later get the new class, and ``req_stop`` follows the new map from edge w + 1. Reads of a core that changes class and that are accepted on edges w, w + 1 and w + 2 were presented before you could see its new stop bit, so the new class can count up to three reads beyond the bound above. They are handled like reads presented anyway. Such a read waits for its class only until a younger request of its line parks behind it, or until the parking buffer is full, whatever the other entries wait for, because the class then sends without a token (see Back-invalidation and acknowledge). After a control reset the same holds, with w the first ``ctl_clk`` edge after ``ctl_clk`` restarts, on which the class map takes its reset value.
 
 The stop covers the class cap only. A read that must displace a valid entry while every tracker entry is in use or taken is parked whatever its class, and four such reads stop the request port for every class until an entry is freed. This happens when reads displace entries faster than the back-invalidation rate (one every 7 cycles with a 200-cycle acknowledge round trip), and the slice then runs at that rate.
 
@@ -240,9 +240,9 @@ Back-invalidation and acknowledge
 
 Each displaced valid entry takes a tracker entry. The tracker has ``TRACKER_DEPTH`` entries (32 in this build). An entry holds the line, the sharers to invalidate, the pending sharer mask, the class of the request that displaced it, and a generation bit that flips each time the index is used again.
 
-Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). A class may send while its bucket holds a token, and also while a parked request waits for one of its unsent entries. A class at its cap of eight may also send while one of its reads waits in the parking buffer for an entry of its class and holds other requests, which is the case while a younger request of its line is parked behind it or while every parking entry holds a read that waits for its class. The oldest unsent entry of all the classes that may send is sent next, so the entries of one class always leave in the order in which they were allocated. A send takes one token when the bucket holds one, and none otherwise. The token is taken when the entry is chosen for the port. After ``bi_ready`` has been low, a class can therefore send ``DEPTH`` + 1 back-invalidations back to back, the one that waited in the port and one for each token. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
+Back-invalidations leave on the ``bi_`` port with ``bi_id`` = {generation, index}. Each tracker entry's class has a token bucket (``BUCKET0`` to ``BUCKET3``). A class may send while its bucket holds a token, and also while a parked request waits for one of its unsent entries. A class at its cap of eight may also send while one of its reads waits in the parking buffer for an entry of its class and holds other requests, which is the case while a younger request of its line is parked behind it or while the parking buffer is full. A full parking buffer closes the request port and the issue of new requests for every class, whatever its other entries wait for. The oldest unsent entry of all the classes that may send is sent next, so the entries of one class always leave in the order in which they were allocated. A send takes one token when the bucket holds one, and none otherwise. The token is taken when the entry is chosen for the port. After ``bi_ready`` has been low, a class can therefore send ``DEPTH`` + 1 back-invalidations back to back, the one that waited in the port and one for each token. A bucket gains one token every ``INTERVAL`` cycles of ``clk`` up to ``DEPTH`` tokens, and starts full after the core reset. A ``DEPTH`` of 0 counts as 1. An ``INTERVAL`` of 0 puts no limit on the class.
 
-A parked request that waits for a tracker entry (see Order of lookups) lets the entry's class send from the second edge after the one on which it parks until the entry is sent. The request then waits for the sends of the class's older unsent entries, up to seven, and for one acknowledge round trip, which is the longest that an entry of a class without a limit can hold a request accepted right after its allocation. Without such requests, at most ``DEPTH`` + n / ``INTERVAL`` entries of a class are chosen for the port in any n cycles, plus one for a refill in progress. Each line that parked requests wait for can add up to eight entries to that bound, the class's unsent entries up to and including the line's own. A read that waits for its class and holds other requests lets the class send from the first edge after the one on which it begins to hold them, except while the port holds an entry of the class and on the cycle after that entry's transfer. Each send brings the class below its cap, and the entry then goes to the oldest read of the class that waits for it. The class therefore sends without a token until the read that holds others has its entry, once for that read and once for each older read of its class that waits for the class. While you follow ``req_stop``, at most three reads of a class wait for it after each class map write or control reset.
+A parked request that waits for a tracker entry (see Order of lookups) lets the entry's class send from the second edge after the one on which it parks until the entry is sent. The request then waits for the sends of the class's older unsent entries, up to seven, and for one acknowledge round trip, which is the longest that an entry of a class without a limit can hold a request accepted right after its allocation. Without such requests, at most ``DEPTH`` + n / ``INTERVAL`` entries of a class are chosen for the port in any n cycles, plus one for a refill in progress. Each line that parked requests wait for can add up to eight entries to that bound, the class's unsent entries up to and including the line's own. A read that waits for its class and holds other requests lets the class send from the first edge after the one on which it begins to hold them, except while the port holds an entry of the class and on the cycle after that entry's transfer. Each send brings the class below its cap, and the entry then goes to the oldest read of the class that waits for it. The class therefore sends at most once without a token for each of its reads that waits for the class. While you follow ``req_stop``, at most three reads of a class wait for it after each class map write or control reset, so such sends number at most three for each of them.
 
 Each core named in ``bi_sharers`` must return exactly one acknowledge with that ``bi_id`` and its own ``ack_core``. The slice accepts an acknowledge in every cycle outside reset and initialization. An acknowledge is dropped, and counted in ``ACK_DROPS``, when its index is not allocated, its generation differs from the entry's, the entry's back-invalidation has not been sent, or its core is not pending. An acknowledge transferred on the same edge as its back-invalidation counts as one for an entry not yet sent. The entry is freed on the cycle after its last pending core acknowledges, and a lookup of that line can then take effect. A new entry takes the lowest free index.
 

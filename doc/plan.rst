@@ -122,14 +122,14 @@ Eviction tracker and release
 
 ``TRACKER_DEPTH`` entries each hold the line, class, generation bit, the sharer vector to send, the pending sharer mask and whether the back-invalidation has been sent. An entry is released through the token bucket of its class, oldest first among the classes that may send. A class may send while it holds a token, and also while a parked request waits for one of its unsent entries. Without the second rule, an entry of a class held back by its bucket keeps every request to its line parked for up to eight token intervals, whatever the requester's class, and four such requests fill the parking buffer and stop the request port for every class. ``req_stop`` cannot prevent that, because those requests need not be reads of the throttled class. The class still sends oldest first, so its entries ahead of the waited one leave too, and a send without a token takes none. Each line that requests wait for can therefore add up to eight sends (the class cap) beyond the bucket.
 
-The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. A read of a throttled class can also wait for its class cap, when the requester presents it against ``req_stop`` or within three edges of a class map write or control reset. Requests of any class to its line park behind it, and when such reads fill the parking buffer the request port stops. A class at its cap therefore also sends while one of its reads waiting for the cap has a younger request of its line parked behind it, or while every parking entry holds a read that waits for its class. The issue stage forms one bit per class from the parking state, and the release ANDs it with the tracker's registered cap-full bit into the urgent register. One send brings the class below its cap, and the cap count falls on the edge after the transfer, so the term is masked while the port holds an entry of the class and on the cycle after its transfer. The entry goes to the oldest read of the class that waits, so the class sends once for each such read up to the one that holds others. A mask for any entry in the port would let a stream of other classes' sends keep the term off for good. With ``req_stop`` ignored, reads of a throttled class that fill the parking buffer make it send without tokens, which keeps the other classes running at the cost of that class's bucket. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
+The issue stage registers a mask of the entries that parked requests wait for, decoded from each parked request's entry index, and leaves out a request already woken by its entry's free, since the index may be allocated again before the request replays. The release registers one urgent bit per class from the mask and the queued entries, ORs it with the class's token bit, and takes a token only when the class held one at the pick. Both the mask and the urgent bits are registers, so the arbiter path gains one OR level. An urgent bit outlives the pick of its entry by one cycle, during which the port is still busy with that entry, so it cannot release another one. A read of a throttled class can also wait for its class cap, when the requester presents it against ``req_stop`` or within three edges of a class map write or control reset. Requests of any class to its line park behind it, and when such reads fill the parking buffer the request port stops. A class at its cap therefore also sends while one of its reads waiting for the cap has a younger request of its line parked behind it, or while the parking buffer is full. A full buffer closes the request port and the issue of new requests whatever its other entries wait for, so the term does not look at them. The issue stage forms one bit per class from the parking state, and the release ANDs it with the tracker's registered cap-full bit into the urgent register. One send brings the class below its cap, and the cap count falls on the edge after the transfer, so the term is masked while the port holds an entry of the class and on the cycle after its transfer. The entry goes to the oldest read of the class that waits, so the class sends at most once for each of its reads that waits. A mask for any entry in the port would let a stream of other classes' sends keep the term off for good. With ``req_stop`` ignored, reads of a throttled class that fill the parking buffer make it send without tokens, which keeps the other classes running at the cost of that class's bucket. ``bi_id`` carries the index and the generation bit, so an acknowledge that arrives late or twice cannot be credited to the next use of the index.
 
 The build uses 32 entries. The first synthesis and placement came to 71,907 placed cells at that depth, above the 50,000 of the first estimate, so the depth is kept at the smallest value that meets the rate and the planned size is corrected to about 72,000 cells. The depth follows from the back-invalidation rate. With a 200-cycle acknowledge round trip and one back-invalidation every 7 cycles, an entry must be back within ``7 x TRACKER_DEPTH`` cycles. At 32 entries that is 224 cycles, which leaves the slice 24 cycles of its own per entry (allocation to send, and last acknowledge to free). At 24 entries the same round trip gives at most one back-invalidation every 9.3 cycles, so the rate needs at least 32 entries. The accepted range is 24 to 48, and the build uses the part from 32 to 48 that meets the rate. Each entry costs about 250 cells.
 
 Class cap and request stop
 --------------------------
 
-Without help from the requester, reads of a class at its cap still arrive, and those that must displace a valid entry wait in the four-entry parking buffer. Four of them fill it, and every class then stops at the request port until the capped class gets a token. ``req_stop[31:0]`` asks the requester to hold back the reads of such a class early enough that they never wait. The stop count, its edges, the requester's rules and the handling of reads presented anyway are given in the interface specification, section Class stop. The slice is correct with ``req_stop`` ignored or unconnected and then loses only rate.
+Without help from the requester, reads of a class at its cap still arrive, and those that must displace a valid entry wait in the four-entry parking buffer. Four of them fill it, and every class then stops at the request port until the capped class sends one of its entries, which it then does without a token (section Eviction tracker and release). ``req_stop[31:0]`` asks the requester to hold back the reads of such a class early enough that they never wait. The stop count, its edges, the requester's rules and the handling of reads presented anyway are given in the interface specification, section Class stop. The slice is correct with ``req_stop`` ignored or unconnected, at a cost in rate and in the bucket bound of a class whose reads fill the parking buffer.
 
 The stop count of a class covers every read that can still ask for a tracker entry, which is every accepted read of the class that has neither taken an entry nor completed, together with the class's unsent entries. A read accepted on edge n is counted on edge n + 1, the stop register follows on edge n + 2, and the requester reacts after sampling it on edge n + 3. Three more reads can therefore be accepted after the one that reaches the stop level, so a level of 5 keeps the count at or below the cap of 8. The count includes hits and parked reads, so the stop lowers the rate of a class in these cases:
 
@@ -386,7 +386,9 @@ Release 1.1 gates the SRAM clocks. Its reason is release 1.0's sign-off power re
 
 The class stop for lines held by a throttled class changes the back-invalidation release (section Eviction tracker and release). Its reason is a failing case. On the RTL before the change, four class 2 QUERYs of a line whose back-invalidation waited for class 0's token kept a class 3 QUERY out of the request port for 213 cycles (``make class-stop``, run ``held_line_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 54 to 57), and one finding changed the RTL. The freeze point moved to the first full pass of that RTL, run 034.
 
-The release for reads that wait for their class cap changes the release and the entry hold again (sections Pipeline and Eviction tracker and release). Its reason is a failing case. On the RTL of run 034, a class 0 read accepted in a class map write's window parked for its cap with three class 2 QUERYs of its line behind it, and a class 3 QUERY of another set was accepted 193 to 195 cycles after it was presented (``make class-wait``, run ``cap_wait_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 58 to 62), and one finding changed the RTL. The freeze point moves to the first full pass of this RTL, run 035, and revision B is proved equivalent to that RTL.
+The release for reads that wait for their class cap changes the release and the entry hold again (sections Pipeline and Eviction tracker and release). Its reason is a failing case. On the RTL of run 034, a class 0 read accepted in a class map write's window parked for its cap with three class 2 QUERYs of its line behind it, and a class 3 QUERY of another set was accepted 193 to 195 cycles after it was presented (``make class-wait``, run ``cap_wait_query``). The change was read against the statement of work, the plan and the interface specification (design review rows 58 to 62), and one finding changed the RTL. The freeze point moved to the first full pass of that RTL, run 035.
+
+The same release is widened to a full parking buffer (section Eviction tracker and release). Its reason is a failing case. On the RTL of run 035, a class 0 read accepted in a class map write's window parked for its cap beside three class 2 QUERYs that waited for their tracker entries, and a class 3 QUERY of another set was accepted 180 cycles after it was presented (``make class-wait``, run ``full_park_wait``). The change was read against the statement of work, the plan and the interface specification (design review rows 63 to 67), and no finding changed the RTL. The freeze point moves to the first full pass of this RTL, run 036, and revision B is proved equivalent to that RTL.
 
 Revision B
 ----------

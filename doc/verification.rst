@@ -67,7 +67,7 @@ The runs ``capped_class`` and ``capped_ignore`` follow the stop count of every c
      - pass: 2.000 cycles per lookup (1,192 class 1 to 3 and 8 class 0 requests in 2,400 cycles), class 0 reads answered 11 cycles after acceptance without parking, stop count at most 8, ``req_stop`` as expected on every edge. Class 1 alone 2.000 cycles, class 0 alone with four unsent entries 2.807 (``make review`` with the class stop)
    * - ``capped_ignore``
      - The same with sixteen class 0 reads presented at once against the stop: hits answered without parking, misses parked until class 0 sends, nothing lost or reordered
-     - pass: 2.036 cycles per request, six of eight class 0 misses parked, every request answered in order per line (``make review`` on commit f325b96)
+     - pass: 2.027 cycles per request, six of eight class 0 misses parked, every request answered in order per line (``make review`` on commit c222c8a)
    * - ``behind_s3``
      - With class 0 at its cap, a class 0 read that must displace an entry and a class 1 read of its line zero to three cycles behind it. The first is cancelled in S3 and waits for a class 0 send, the second parks behind it and hits after it
      - pass (``make review`` with the class stop)
@@ -111,7 +111,7 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
      - Tracker entry 8 allocated before entry 5, both unsent behind a low ``bi_ready``. Entry 8 must leave first
      - pass: 8, then 5, 3 cycles apart. Fails with the pair (5, 8) recording entry 5 as the older one
 
-A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. The first four runs fail on the RTL of commit 4ff2e4a, before the release for such reads, and ``busy_port`` fails on that of commit f4acc6b. ``older_waiters`` and ``ignore_stop`` check figures that the change states, and pass on both.
+A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. The first four runs fail on the RTL of commit 4ff2e4a, before the release for such reads, ``busy_port`` fails on that of commit f4acc6b, and ``full_park_wait`` on that of commit f325b96, where only a parking buffer full of reads that wait for their classes let a class at its cap send. ``older_waiters``, ``ignore_stop``, ``two_capped`` and ``window_queries`` check figures that the release states. The figures below are from ``make class-wait`` on commit c222c8a.
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +121,16 @@ A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds di
      - Result
    * - ``cap_wait_query``
      - Four seeds. ``BUCKET0`` at interval 255 and depth 1, class 0 at eight unsent entries. A class map write moves core 1 into class 0, and its read of a new line L in a full set is accepted on edge w + 2 and parks for its class. Three class 2 QUERYs of L fill the parking buffer, and 20 cycles later a class 3 QUERY of another set must be accepted within 20 cycles. Class 0 must make exactly one send without a token for the read
-     - pass: accepted on the cycle it is presented, one send without a token. Before the change, 193 to 195 cycles and no such send
+     - pass: accepted on the cycle it is presented, one send without a token. On the RTL of commit 4ff2e4a, 193 to 195 cycles and no such send
    * - ``map_writes_fill``
      - Two class map writes move cores 1 and 2 into class 0 at its cap, and each core's reads accepted on edges w, w + 1 and w + 2 park for the class, so six reads fill the parking buffer. A class 3 QUERY of another set must be accepted within 20 cycles
-     - pass: 5 cycles. Before the change, 173 cycles
+     - pass: 0 cycles. On the RTL of commit 4ff2e4a, 173 cycles
    * - ``hold_across_classes``
      - Classes 0 and 2 held by their buckets at their caps, an older read parked on class 0 and a younger one on class 2. The class 2 read must take effect within 20 cycles of class 2's next send
-     - pass: 7 cycles. Before the change, 93 cycles, after class 0's next send
+     - pass: 7 cycles. On the RTL of commit 4ff2e4a, 93 cycles, after class 0's next send
    * - ``one_send_per_wait``
      - Class 3 at interval 255 and its cap. Six episodes of a read parked on its class with a younger QUERY, READ_SHARED, EVICT or READ_UNIQUE of its line behind it. Class 3 must send exactly one entry without a token in each, and none while the read waits alone
-     - pass: one in each episode, the read answered at most 13 cycles after the follower is accepted. Before the change, none. A copy of the RTL without the port-busy term in the release sends two
+     - pass: one in each episode, the read answered at most 13 cycles after the follower is accepted. On the RTL of commit 4ff2e4a, none. A copy of the RTL without the port-busy term in the release sends two
    * - ``busy_port``
      - Classes 1 and 3 without a limit keep the port busy with a back-invalidation every 3 cycles. A class 0 read presented against its stop parks on its cap with a class 2 QUERY of its line behind it. The QUERY must be answered within 60 cycles, with one class 0 send without a token
      - pass: 20 cycles. On the RTL of commit f4acc6b, whose mask took any entry in the port, 186 cycles and no such send
@@ -139,7 +139,16 @@ A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds di
      - pass: three sends, the QUERY answered 29 cycles after acceptance
    * - ``ignore_stop``
      - Two phases of 40 class 0 reads at ``INTERVAL`` 255 presented against the stop, with class 2 QUERYs of other lines and then of the reads' own lines between them. Every request must be answered in order per line, and each QUERY accepted within 60 cycles. The class 0 sends are figures only
-     - pass: QUERYs accepted within 14 and 15 cycles. Class 0 sent 35 of 40 and 39 of 40 back-invalidations without a token
+     - pass: QUERYs accepted within 3 and 15 cycles. Class 0 sent 37 of 40 and 39 of 40 back-invalidations without a token
+   * - ``full_park_wait``
+     - Four seeds. Lines of one set are acknowledged 200 cycles after their transfer (``+round_trip``), all others after 4. Three class 3 reads displace lines of that set, and three class 2 QUERYs of the displaced lines park until the acknowledges. A class 3 QUERY of another set, presented 20 cycles later, gives the reference wait. Then class 0 is brought to its cap at ``INTERVAL`` 255, a class map write moves core 1 into class 0, its read accepted on edge w + 2 parks for its class, and the same three QUERYs fill the parking buffer beside it. The class 3 QUERY must again be accepted within 20 cycles, and class 0 must make exactly one send without a token for the read
+     - pass: reference and class 3 QUERY both accepted on the cycle they are presented, one send without a token, also with a 400-cycle round trip. On the RTL of commit f325b96, 180 cycles (185 with 400-cycle acknowledges) and no such send
+   * - ``two_capped``
+     - Classes 0 and 1 at interval 255 and their caps. Two class map writes move core 2 into class 0 and core 3 into class 1, and each core's read accepted on edge w + 2 parks for its class. Two QUERYs waiting for 200-cycle acknowledges fill the parking buffer and a third waits in the request queue. A class 3 QUERY of another set must be accepted within 20 cycles, and each class may send at most once without a token
+     - pass: accepted on the cycle it is presented, one send without a token in each class
+   * - ``window_queries``
+     - Class 0 at interval 255 and its cap. Three reads of core 1 accepted on edges w, w + 1 and w + 2 of a class map write park for the class, and in three rounds one QUERY waiting for 200-cycle acknowledges parks beside them and a class 3 QUERY follows. Each class 3 QUERY must be accepted within 20 cycles, class 0 may send at most three entries without a token, and the reads must be answered oldest first
+     - pass: accepted on the cycle they are presented, three sends without a token
 
 Results
 -------
@@ -187,7 +196,7 @@ Results
 Mutants
 -------
 
-The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is. On commit f325b96 the draw is that of commit f1680d3, and the design's own bench catches 26 of 30 mutants (86.7%) and 17 of 20 in control logic (85.0%). It leaves numbers 0, 18, 27, 90 and 110, which the runs below catch, and the survivors 2 and 98. Four runs of the review bench and two of the class stop bench were written for mutants that it left. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list.
+The sign-off mutant run draws its mutants from the text of each expression, so a change to the bench alone leaves the draw as it is, and a change to the RTL redraws it. Commit c222c8a changed the class term of ``sf_issue``, and on that commit the design's own bench catches 25 of 30 mutants (83.3%) and 17 of 20 in control logic (85.0%). It leaves numbers 0, 16, 19, 28, 90 and 110, which the runs below catch, and the survivors 2 and 98. Four runs of the review bench and two of the class stop bench were written for mutants that earlier draws left. Each was first seen to fail on a copy of the RTL with the mutant written in by hand, and then caught the mutant in the sign-off run. The numbers are those of the sign-off's mutant list on commit c222c8a.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +207,16 @@ The sign-off mutant run draws its mutants from the text of each expression, so a
    * - 0: a re-park of parking entry 2 keeps its old ``park_wait_free`` (``rtl/sf_issue.sv``, ``update_wait_free``)
      - ``repark_held``
      - R, which first waited behind the older read of its line, parks again in entry 2 on its displaced line without waiting for the line's tracker entry. Nothing wakes it, so it is never answered
-   * - 17: parking entry 2 left out of the mark of tracker entry 19 (``rtl/sf_issue.sv``, ``entry_waited``)
+   * - 16: ``hold_waiting`` of parking entry 0 held at 1 in the class term (``rtl/sf_issue.sv``, ``class_waited``)
+     - class wait ``older_waiters``
+     - While the parking buffer is full, the class of parking entry 0 is named as waiting although entry 0 holds no read that waits for it, so class 0 sends more than the three entries without a token that the run allows
+   * - 18: parking entry 2 left out of the mark of the tracker entries (``rtl/sf_issue.sv``, ``entry_waited``)
      - ``waiter_slots``
-     - A QUERY in parking entry 2 that waits for the unsent class 0 entry at index 19 does not let class 0 send, so V leaves with the next token, 90 cycles after the QUERY instead of 7. The testbench's run ``throttle`` now catches it too
-   * - 18: ``park_wait_leave`` of parking entry 3 held at 1 (``rtl/sf_issue.sv``)
+     - A QUERY in parking entry 2 that waits for the unsent class 0 entry at index 19 does not let class 0 send, so V leaves with the next token, 90 cycles after the QUERY instead of 7. The testbench's run ``throttle`` catches it in this draw
+   * - 19: ``park_wait_leave`` of parking entry 3 held at 1 (``rtl/sf_issue.sv``)
      - ``park_wake``
      - The youngest parked read is looked up again when the first read takes effect. That spare lookup takes the QUERY's slot, which is answered 6 cycles after the read instead of 4
-   * - 27: tracker entry 5 recorded as older than entry 8 when it is allocated after it (``rtl/sf_bi_release.sv``)
+   * - 28: tracker entry 5 recorded as older than entry 8 when it is allocated after it (``rtl/sf_bi_release.sv``)
      - ``age_order``
      - Entry 5 leaves ahead of entry 8 of the same class, which was allocated first
    * - 90: bit 0 of class 3's halving count cleared on every counted hit that does not saturate (``rtl/sf_monitor.sv``)
@@ -214,7 +226,7 @@ The sign-off mutant run draws its mutants from the text of each expression, so a
      - ``early_ack``
      - The acknowledge that arrives ahead of the back-invalidation is credited to the entry instead of being dropped, so ``ACK_DROPS`` does not count it
 
-The own bench's 86.7% and 85.0% meet the bars that bind at a release (85% and 70%), with one mutant to spare in the whole draw.
+The own bench's 85.0% in control logic meets the bar that binds at a release (70%), but its 83.3% of the whole draw is one mutant below the 85% bar. The design's own bench is the testbench that the sign-off's lock names, so it stays as it is, and mutant 16 is caught by the class wait bench only.
 
 The run ``repark_held`` was rewritten for the class stop. Before it, a class at its cap parked its hits as well, and the run parked a read of a present line on the cap and displaced that line while the read waited. Now a read waits for a tracker entry only when it misses in a full set, and every later request to its line parks behind it. Its line therefore cannot enter the tracker while it waits, and a read whose first wait is for a tracker entry never meets its line in the tracker when it replays. The run now re-parks a read whose first wait was behind an older read of its line, and that older read is the one cancelled at its cap. Replays go ahead of the request queue, so the miss that displaces the line can issue between the two reads only while another replay is still in flight. The read of Y provides that replay, because it is cancelled in S3 and stays in flight until then.
 
@@ -225,7 +237,7 @@ Two survivors change nothing that the ports can show under any stimulus, and no 
 
 A testbench assertion on internal state can't stand in for these two. The sign-off simulates each mutant on a flattened netlist that keeps no RTL hierarchy, and its bench rules keep a bench from reaching inside ``dut``.
 
-With the review and class stop benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 2`` on commit f325b96 caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. That run listed the first four runs of the class wait bench, which caught no mutant that the other benches left. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
+With the review, class stop and class wait benches, ``signoff run signoff/sf_slice.toml --only lock,design,bench,mutants,coverage -j 3`` on commit c222c8a caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with 99.8% of lines and 99.0% of branches covered. The two lines left uncovered are a re-park while the next parking entry is busy, which cannot happen because only one parked request is looked up at a time, and the test-mode reset bypass.
 
 Own checks
 ----------

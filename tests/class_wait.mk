@@ -4,7 +4,7 @@ CLASS_WAIT_DIR ?= build/class_wait
 CLASS_WAIT_JOBS ?= 4
 CLASS_WAIT_SEEDS ?= 4
 CLASS_WAIT_TIMEOUT ?= 60
-CLASS_WAIT_TESTS ?= cap_wait_query map_writes_fill hold_across_classes one_send_per_wait busy_port older_waiters ignore_stop full_park_wait
+CLASS_WAIT_TESTS ?= cap_wait_query map_writes_fill hold_across_classes one_send_per_wait busy_port older_waiters ignore_stop full_park_wait two_capped window_queries
 
 CLASS_WAIT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLASS_WAIT_SOURCES := tb/sf_tb_model.sv tests/sf_class_wait_tb.sv

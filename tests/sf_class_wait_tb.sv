@@ -2157,6 +2157,202 @@ module sf_class_wait_tb;
         finish_run();
     endtask
 
+    // Two capped classes and window reads beside slow QUERYs
+
+    // Park count QUERYs of lines that class 3 reads displace in a set with slow acknowledges
+    task automatic park_slow_queries(string name, int set_index, int count, output int queries [3]);
+        int reads [3];
+        for (int i = 0; i < 3; i++) queries[i] = -1;
+        for (int i = 0; i < count; i++) reads[i] = push_request(new_line(set_index), READ_SHARED, 5'(7 + 4 * i));
+        for (int i = 0; i < count; i++) wait_response(reads[i], 200);
+        for (int i = 0; i < count; i++) begin
+            BiRecord record;
+            if (!displaced_of[reads[i]]) begin
+                fail($sformatf("%s: class 3 read %0d displaced nothing", name, i + 1));
+            end else begin
+                wait_sent(victim_of[reads[i]], 40, record);
+                queries[i] = push_request(victim_of[reads[i]], QUERY, 5'(2 + 4 * i));
+            end
+        end
+        for (int i = 0; i < count; i++) if (queries[i] >= 0) wait_accept(queries[i], 400);
+        for (int i = 0; i < count; i++)
+            if (queries[i] >= 0)
+                $display("%s: slow QUERY %0d presented on %0d, accepted on %0d", name, i + 1,
+                         present_cycle_of[queries[i]], accept_cycle_of[queries[i]]);
+    endtask
+
+    // Classes 0 and 1 both held at their caps, each with one read from a class map write
+    task automatic run_two_capped();
+        string  name;
+        int     set0;
+        int     set1;
+        int     read_set0;
+        int     read_set1;
+        int     slow_set;
+        int     probe_set;
+        int     read0;
+        int     read1;
+        int     queries [3];
+        int     probe;
+        int     free0;
+        int     free1;
+        longint edge0;
+        longint edge1;
+        longint last_query;
+        longint probe_wait;
+        name = "two_capped";
+        max_cycles = 12000;
+        ack_delay = 4;
+        bring_up();
+        set0 = new_set();
+        set1 = new_set();
+        read_set0 = new_set();
+        read_set1 = new_set();
+        slow_set = new_set();
+        probe_set = new_set();
+        slow_ack_set = slow_set;
+        slow_ack_delay = 200;
+
+        // fill the sets
+        fill_set(set0, 2);
+        fill_set(set1, 2);
+        fill_set(read_set0, 2);
+        fill_set(read_set1, 2);
+        fill_set(slow_set, 2);
+        wait_idle();
+
+        // limit classes 0 and 1 and bring both to their caps clear of their next tokens
+        csr_set(BUCKET0, 32'h0000_01FF);
+        csr_set(BUCKET0 + 12'h4, 32'h0000_01FF);
+        spend_token(name, 0, set0);
+        spend_token(name, 1, set1);
+        wait_idle();
+        cap_class(name, 0, set0);
+        cap_class(name, 1, set1, cores_of_class(0));
+        wait_clear_of_gain(0, 200);
+        wait_clear_of_gain(1, 200);
+        top_up_class(0, set0);
+        top_up_class(1, set1);
+        $display("%s: classes 0 and 1 hold %0d and %0d unsent entries on cycle %0d", name, unsent_of(0), unsent_of(1),
+                 cycle);
+
+        // move core 2 into class 0 and core 3 into class 1, one read each on edge w + 2
+        csr_set_edge(CLASS_MAP0, 32'hE4E4E4C4, edge0);
+        read0 = push_request(new_line(read_set0), READ_SHARED, 5'd2);
+        wait_accept(read0, 40);
+        csr_set_edge(CLASS_MAP0, 32'hE4E4E444, edge1);
+        read1 = push_request(new_line(read_set1), READ_SHARED, 5'd3);
+        wait_accept(read1, 40);
+        $display("%s: core 2 read accepted on %0d (w = %0d), core 3 read on %0d (w = %0d)", name,
+                 accept_cycle_of[read0], edge0, accept_cycle_of[read1], edge1);
+        check_accepted_on(name, read0, edge0 + 2);
+        check_accepted_on(name, read1, edge1 + 2);
+        cycles(10);
+        if (!id_busy[read0] || !id_busy[read1]) fail($sformatf("%s: a read answered with its class at its cap", name));
+
+        // fill the buffer with two QUERYs waiting for slow acknowledges, a third one queued
+        park_slow_queries(name, slow_set, 3, queries);
+        last_query = accept_cycle_of[queries[2]];
+        while (cycle < last_query + 20) @(sampled);
+        probe_query(name, probe_set, 20, probe, probe_wait);
+
+        // check the sends without a token
+        wait_response(read0, 1000);
+        wait_response(read1, 1000);
+        free0 = free_sends_between(0, edge0, answer_cycle_of[read0]);
+        free1 = free_sends_between(1, edge1, answer_cycle_of[read1]);
+        $display("%s: reads answered on %0d and %0d, classes 0 and 1 sent %0d and %0d without a token", name,
+                 answer_cycle_of[read0], answer_cycle_of[read1], free0, free1);
+        $display("FIGURE two_capped_probe_cycles %0d", probe_wait);
+        $display("FIGURE two_capped_free_sends %0d %0d", free0, free1);
+        if (free0 > 1 || free1 > 1) fail($sformatf("%s: more than one send without a token per waiting read", name));
+
+        // open the buckets and drain
+        csr_set(BUCKET0, 32'h0);
+        csr_set(BUCKET0 + 12'h4, 32'h0);
+        wait_idle();
+        slow_ack_set = -1;
+        csr_set(CLASS_MAP0, 32'hE4E4E4E4);
+        finish_run();
+    endtask
+
+    // Three reads of one class map write, then one QUERY after another waiting for slow acknowledges
+    task automatic run_window_queries();
+        string  name;
+        int     class0_set;
+        int     read_set;
+        int     slow_set;
+        int     probe_set;
+        int     latency;
+        int     reads [3];
+        int     queries [3];
+        int     probe;
+        int     free;
+        longint map_edge;
+        longint start;
+        longint probe_wait;
+        longint worst;
+        int     round;
+        name = "window_queries";
+        max_cycles = 16000;
+        ack_delay = 4;
+        bring_up();
+        class0_set = new_set();
+        read_set = new_set();
+        slow_set = new_set();
+        probe_set = new_set();
+
+        // measure the AW to B latency
+        write_aw_cycle = -1;
+        csr_set_edge(CLASS_MAP1, 32'hE4E4E4E4, map_edge);
+        latency = int'(map_edge - write_aw_cycle);
+
+        // fill the sets
+        fill_set(class0_set, 1);
+        fill_set(read_set, 2);
+        fill_set(slow_set, 2);
+        wait_idle();
+        slow_ack_set = slow_set;
+        slow_ack_delay = 200;
+
+        // limit class 0 and bring it to its cap
+        csr_set(BUCKET0, 32'h0000_01FF);
+        spend_token(name, 0, class0_set);
+        wait_idle();
+        cap_class(name, 0, class0_set);
+        wait_clear_of_gain(0, 200);
+        top_up_class(0, class0_set);
+
+        // three reads of core 1 in the window, then slow QUERYs one at a time
+        start = cycle;
+        map_write_reads(name, 32'hE4E4E4E0, 1, read_set, latency, reads);
+        cycles(10);
+        worst = 0;
+        for (round = 0; round < 3; round++) begin
+            park_slow_queries($sformatf("%s round %0d", name, round), slow_set, 1, queries);
+            cycles(20);
+            probe_query($sformatf("%s round %0d", name, round), probe_set, 20, probe, probe_wait);
+            if (probe_wait > worst) worst = probe_wait;
+            $display("%s round %0d: reads answered %0d %0d %0d, class 0 sends without a token so far %0d", name, round,
+                     id_busy[reads[0]] ? -1 : answer_cycle_of[reads[0]], id_busy[reads[1]] ? -1 : answer_cycle_of[reads[1]],
+                     id_busy[reads[2]] ? -1 : answer_cycle_of[reads[2]], free_sends_between(0, start, cycle));
+        end
+        for (int i = 0; i < 3; i++) wait_response(reads[i], 1000);
+        free = free_sends_between(0, start, answer_cycle_of[reads[2]]);
+        $display("FIGURE window_queries_probe_cycles %0d", worst);
+        $display("FIGURE window_queries_free_sends %0d", free);
+        if (free > 3) fail($sformatf("%s: class 0 sent %0d without a token for three reads", name, free));
+        if (answer_cycle_of[reads[0]] > answer_cycle_of[reads[1]] || answer_cycle_of[reads[1]] > answer_cycle_of[reads[2]])
+            fail($sformatf("%s: reads waiting for class 0 were not served oldest first", name));
+
+        // open the bucket and drain
+        csr_set(BUCKET0, 32'h0);
+        wait_idle();
+        slow_ack_set = -1;
+        csr_set(CLASS_MAP0, 32'hE4E4E4E4);
+        finish_run();
+    endtask
+
     // Top level
 
     initial begin
@@ -2207,6 +2403,8 @@ module sf_class_wait_tb;
             "older_waiters": run_older_waiters();
             "ignore_stop": run_ignore_stop();
             "full_park_wait": run_full_park_wait();
+            "two_capped": run_two_capped();
+            "window_queries": run_window_queries();
             default: known = 0;
         endcase
         if (!known) begin

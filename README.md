@@ -10,7 +10,7 @@ The picture is the final routing image of run 035's revision A after its timing 
 
 **Release 1.0** (commit 8cd1b0a, run 025) is the last release: revision A and revision B gave SIGNOFF PASS, and `signoff run --release` passed on both configurations. Its figures are in the records of runs 024 and 025.
 
-**The current design is signed off in both revisions.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates). A class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries, and, at its cap, while one of its reads waits for the cap and holds other requests (plan, section Eviction tracker and release). Run 035 built it from an empty build folder of a clean clone of commit f325b96 (record `runs/035-closing-run.rst`). The timing ECO's fourth pass stopped on a crash of OpenROAD in its fanout count, so the first pass's result is revision A's layout. The verdicts, from `signoff run` on that layout with the pending list of commit f86ca70:
+**The current design is signed off in both revisions.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates). A class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries, and, at its cap, while one of its reads waits for the cap with a younger request of its line behind it or in a full parking buffer (plan, section Eviction tracker and release). Run 035 built it from an empty build folder of a clean clone of commit f325b96 (record `runs/035-closing-run.rst`). The timing ECO's fourth pass stopped on a crash of OpenROAD in its fanout count, so the first pass's result is revision A's layout. The verdicts, from `signoff run` on that layout with the pending list of commit f86ca70:
 
 - `SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 - `SIGNOFF PASS sf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Revision B keeps revision A's cells and wires outside its 91 rerouted nets.
@@ -33,9 +33,9 @@ What is open:
 
 - **Setup margin.** Revision A meets setup in `func` at SS by +1.6 ps, from `alloc_line[0]` through the park decision of `sf_issue` into `u_issue.park_id[9]`. The timing views of the SRAMs are typical only, so paths through them are estimates.
 - **The ECO chain.** Its fourth pass crashed (signal 11 in `sta::CheckFanouts::check`) while checking an input that met its timing and slew limits, and the fifth did not run. The chain kept the first pass's result, as it is built to do.
-- **Ignoring `req_stop`.** A class whose reads are presented against its stop and fill the parking buffer sends without tokens, so its bucket no longer bounds it (interface specification, section Class stop; `make class-wait`, run `ignore_stop`: 35 of 40 sends without a token).
+- **Ignoring `req_stop`.** A class whose reads are presented against its stop and fill the parking buffer sends without tokens, so its bucket no longer bounds it (interface specification, section Class stop; `make class-wait`, run `ignore_stop`: 37 of 40 sends without a token on commit c222c8a).
 - **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
-- **Release.** Nothing is marked as a release. The own bench alone catches 86.7% of the mutant draw and 85.0% in control logic (commit f325b96), one mutant above the 85% bar.
+- **Release.** Nothing is marked as a release. The own bench alone catches 83.3% of the mutant draw and 85.0% in control logic (commit c222c8a), one mutant below the 85% bar that binds at a release. The change of the class term redrew the mutants, and the new number 16 (the class term of parking entry 0) is caught only by the class wait bench (verification plan, section Mutants).
 
 | Target | Specification | Run 035, revision A | Run 035, revision B |
 | --- | --- | --- | --- |
@@ -57,7 +57,7 @@ What is open:
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3; a class 3 QUERY accepted on the cycle it is presented beside a class 0 read parked for its cap with three QUERYs of its line behind it (`make class-wait`, run `cap_wait_query`), on commit f325b96 | the same RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 86.7% and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit f325b96) | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 83.3% (miss) and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit c222c8a) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches (sign-off) | the same RTL |
 | Placed cells | about 50,000 | 80,168 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 80,168 |
 | Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.3% of the core with the macros (sign-off) | the same floorplan |
@@ -76,7 +76,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make bench` | Builds the testbench with Verilator and runs its eleven runs |
 | `make review` | Builds the directed review-case bench and runs its ten runs, among them `capped_class`, `capped_ignore` and `behind_s3` for the class stop and four runs written for surviving mutants |
 | `make class-stop` | Builds the directed bench for requests to lines held for a throttled class and runs its five runs |
-| `make class-wait` | Builds the directed bench for reads that wait for their class cap and runs its seven runs |
+| `make class-wait` | Builds the directed bench for reads that wait for their class cap and runs its ten runs |
 | `make model` | Runs the two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make report-place` | Timing, size and threshold-voltage share of the placed design |

@@ -111,7 +111,7 @@ A third bench top (``tests/sf_class_stop_tb.sv``, ``make class-stop``) holds dir
      - Tracker entry 8 allocated before entry 5, both unsent behind a low ``bi_ready``. Entry 8 must leave first
      - pass: 8, then 5, 3 cycles apart. Fails with the pair (5, 8) recording entry 5 as the older one
 
-A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. The first four runs fail on the RTL of commit 4ff2e4a, before the release for such reads, ``busy_port`` fails on that of commit f4acc6b, and ``full_park_wait`` on that of commit f325b96, where only a parking buffer full of reads that wait for their classes let a class at its cap send. ``older_waiters``, ``ignore_stop``, ``two_capped`` and ``window_queries`` check figures that the release states. The figures below are from ``make class-wait`` on commit c222c8a.
+A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds directed runs for reads that wait in the parking buffer for their class cap. It keeps the same scoreboard as the class stop bench, follows ``req_stop`` throughout and counts the sends that a class makes without a token against a model of its bucket. Both sign-off configurations list it as an extra bench. The first four runs fail on the RTL of commit 4ff2e4a, before the release for such reads, ``busy_port`` fails on that of commit f4acc6b, and ``full_park_wait``, ``two_capped`` and ``window_queries`` on that of commit f325b96, where only a parking buffer full of reads that wait for their classes let a class at its cap send. ``older_waiters`` and ``ignore_stop`` check figures that the release states, and the last two runs check its bound as well. The figures below are from ``make class-wait`` on commit c222c8a.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +145,10 @@ A fourth bench top (``tests/sf_class_wait_tb.sv``, ``make class-wait``) holds di
      - pass: reference and class 3 QUERY both accepted on the cycle they are presented, one send without a token, also with a 400-cycle round trip. On the RTL of commit f325b96, 180 cycles (185 with 400-cycle acknowledges) and no such send
    * - ``two_capped``
      - Classes 0 and 1 at interval 255 and their caps. Two class map writes move core 2 into class 0 and core 3 into class 1, and each core's read accepted on edge w + 2 parks for its class. Two QUERYs waiting for 200-cycle acknowledges fill the parking buffer and a third waits in the request queue. A class 3 QUERY of another set must be accepted within 20 cycles, and each class may send at most once without a token
-     - pass: accepted on the cycle it is presented, one send without a token in each class
+     - pass: accepted on the cycle it is presented, one send without a token in each class. On the RTL of commit f325b96, 175 cycles and no such send
    * - ``window_queries``
      - Class 0 at interval 255 and its cap. Three reads of core 1 accepted on edges w, w + 1 and w + 2 of a class map write park for the class, and in three rounds one QUERY waiting for 200-cycle acknowledges parks beside them and a class 3 QUERY follows. Each class 3 QUERY must be accepted within 20 cycles, class 0 may send at most three entries without a token, and the reads must be answered oldest first
-     - pass: accepted on the cycle they are presented, three sends without a token
+     - pass: accepted on the cycle they are presented, three sends without a token. On the RTL of commit f325b96, up to 182 cycles and no such send
 
 Results
 -------

@@ -124,15 +124,21 @@ global_route -start_incremental
 # moves none of them
 set moved {}
 
+# Repair clock sinks
+if {$eco_mode eq "flow"} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+}
+
 # A pass whose input meets the limits of its mode changes nothing, so that a
 # repeated pass in the flow's mode ends the chain once the extraction of the
 # earlier passes' changes shows no miss, instead of chasing its margins.
 set clean [expr {[sta::worst_slack -min] >= 0}]
+# No fanout limit is set, and counting fanout violations crashed OpenROAD
+# (signal 11 in sta::CheckFanouts::check) in the fourth pass of runs 035 and 036.
 if {$eco_mode eq "flow"} {
     set clean [expr {$clean && [sta::worst_slack -max] >= 0
         && [sta::max_slew_violation_count] == 0
-        && [sta::max_capacitance_violation_count] == 0
-        && [sta::max_fanout_violation_count] == 0}]
+        && [sta::max_capacitance_violation_count] == 0}]
 }
 if {$clean} {
     puts "sf: eco $eco_mode pass finds its input within the limits and repairs nothing"

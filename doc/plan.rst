@@ -219,6 +219,8 @@ Every register of ``clk`` passes the same number of drivers, and each SRAM one f
 
 Loads are grouped at each level by recursive bisection across the longer side of their bounding box. A group whose loads span more than its level's limit (width plus height) is cut in two again until it fits. The spans keep the registers' clock slew under the 60 ps at TT that sign-off allows: on run 020's routed layout, whose groups were cut by count alone, a gate whose 16 registers spanned 46 x 46 um gave them 177 ps, and 91 register clock pins were over (``scripts/clock_spans.tcl`` lists each driver's span against the slew at its loads). Ungated leaves spanned up to 60 um until run 028, where a leaf whose 12 registers spanned 54 um, two of them 40 um from the rest, stood at their centroid, 14 um from the centre of their box, and gave the two far registers 64.7 ps at TT. Each clock gate of the RTL is cloned once for every group of its registers, and the clones share its enable and test enable. A gate then drives its registers directly, and its delay (about 40 ps at SS) is close to a leaf buffer's with 24 registers (about 30 ps), so gated and ungated registers need no balancing buffers. The clock pin sits in the channel of bank 0's first SRAM pair, which is the point of the south edge nearest the middle of the die from which a wire can rise between macros. The regional drivers are fed straight from the root, because a common top driver at their centre sent the clock of the regions near the pin up to the middle of the die and back.
 
+The tree is built from placement estimates, so the timing ECO's flow passes repair what only the routed extraction shows, before their timing repair (``flow/eco_clock.tcl``). A register whose clock pin slew at SS is over 70 ps, which stands for the 60 ps at TT, and whose driver is a clock gate gets a clone of that gate beside it, with the gate's inputs. A leaf driver or clock gate whose port register comes more than 50 ps ahead of the mean arrival at SS, on the late arrival, gets BUFx4f buffers in front of its clock input, one at a time, until that register lies within 35 ps. The regions beside the clock pin reach their leaves through fewer repeaters than the far ones, and the budgets of the port registers count from the mean arrival. In run 036 the routed tree had a clone of a gate with one of its two registers 40 um away (68.95 ps at TT) and four port registers beside the pin more than 55.6 ps ahead of the mean.
+
 The budget at SS follows from about 30 ps for each driver with its load and about 15 ps for each 100 um of wire on M5 to M7 (14.6 ohm and 0.165 fF per um). The farthest regions lie about 330 um of wire from the pin.
 
 .. list-table::

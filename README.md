@@ -90,7 +90,7 @@ You need the installed `signoff` command, which is the project's sign-off: only 
 | `make signoff` | Rebuilds revision A from the sources to GDS, closes it by the timing ECO (`make eco`), builds revision B from the closed layout (`make eco-b`), then runs the sign-off command, the views and the own checks of both revisions side by side, each with its log in `build/signoff_steps`. `SIGNOFF_RECORD=--record` writes the figures of both into `runs/signoff.csv`. It takes hours and runs outside CI |
 | `make grid-trial` | Replaces the power grid of a routed database with the one that `flow/pdn.tcl` builds and runs the sign-off command's drop analysis on it, to judge a grid before a full run |
 | `make bumps` | Writes the supply bump points of the sign-off configuration from the grid's M9 straps |
-| `make eco` | Timing ECO on the routed layout with its extraction, as the flow variant `eco`, in one pass for each mode of `ECO_MODES` (flow, shift, capture, flow, flow): the flow's passes repair slew, setup and hold, the test-mode passes repair only the hold misses of the test clocking, and the later flow passes repair on the extraction of the earlier passes' changes, which each repair judges without parasitics. Each pass repairs and places the new cells with the flow's padding, releases the held nets whose M1 or M2 wiring lies over a placed cell (their guides drawn from their wires), routes only the changed and released nets in a window of the layout with every other net held, splices them back, runs the router's checker around them and routes the nets of its markers between a routed net and a second net or cell again in the same way (at most `ECO_CHECK_ROUNDS`, 3, rounds, clock nets held), then fills and extracts, so that the next pass judges the rerouted nets on their extraction; a pass whose input meets its mode's limits repairs nothing, and a pass that changes no cell keeps its input. The hold buffers (`HB*xp67`) serve only the hold repair. A pass after the first that stops on a tool error ends the chain with the result of the pass before it and says so in `6_0_eco_stopped.txt`. The result is revision A's signed-off layout, which `signoff run signoff/sf_slice.toml` judges (`-D variant=base` judges the routed layout before it). `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
+| `make eco` | Timing ECO on the routed layout with its extraction, as the flow variant `eco`, in one pass for each mode of `ECO_MODES` (flow, shift, capture, flow, flow): the flow's passes repair slew, setup and hold, the test-mode passes repair only the hold misses of the test clocking, and the later flow passes repair on the extraction of the earlier passes' changes, which each repair judges without parasitics. The flow's passes first repair clock sinks (`flow/eco_clock.tcl`): a register whose clock pin slew at SS is over 70 ps gets a clone of its clock gate beside it, and a leaf or gate whose port register comes more than 50 ps ahead of the mean arrival at SS gets buffers in front until it lies within 35 ps. Each pass repairs and places the new cells with the flow's padding, releases the held nets whose M1 or M2 wiring lies over a placed cell (their guides drawn from their wires), routes only the changed and released nets in a window of the layout with every other net held, splices them back, runs the router's checker around them and routes the nets of its markers between a routed net and a second net or cell again in the same way (at most `ECO_CHECK_ROUNDS`, 3, rounds, clock nets held), then fills and extracts, so that the next pass judges the rerouted nets on their extraction; a pass whose input meets its mode's limits repairs nothing, and a pass that changes no cell keeps its input. The hold buffers (`HB*xp67`) serve only the hold repair. A pass after the first that stops on a tool error ends the chain with the result of the pass before it and says so in `6_0_eco_stopped.txt`. The result is revision A's signed-off layout, which `signoff run signoff/sf_slice.toml` judges (`-D variant=base` judges the routed layout before it). `make eco-check` counts the router's own violations in given windows of the base and ECO layouts, as a guide for the ECO only |
 | `make eco-b` | Revision B (`sf_slice_eco`) as an ECO on revision A's closed layout: the back-invalidate and acknowledge pins move to the north edge, their paths are repaired, and only the changed nets are routed; `ECO_B_BASE` names another routed base. `signoff run signoff/sf_slice_eco.toml` judges it against the locked limits, its own targets and a frozen table of the base |
 | `make port-report` | Worst slack of each port group at one corner, for the revision B budgets |
 | `make views`, `make views-b` | Hand-off views of the signed-off layout of revision A or B, into `build/views/revision_a` or `revision_b`: GDS, netlist, LEF abstract, SDC of each mode, and SPEF and Liberty timing model for SS and FF |

@@ -457,3 +457,14 @@ Each row is one run of the flow on the full design, or one stage of it. Timing i
      - 80,168
      - 11,380
      - 035-closing-run.rst
+   * - 036
+     - c222c8a; ECO scripts of 0b5fcfd; sign-off on 8af6de3
+     - empty build folder to GDS, timing ECO with the clock sink repair, revision B's ECO, sign-off of both revisions
+     - +6.7 (sign-off, ``func`` at SS)
+     - 0
+     - +6.0
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 80,539
+     - 11,377
+     - 036-closing-run.rst

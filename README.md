@@ -2,67 +2,67 @@
 
 `sf_slice` is one snoop filter slice of a 32-core server processor, implemented in ASAP7 at 900 MHz. It tracks which cores hold each of 8,192 lines in a 16-way, 512-set tag array of 16 SRAM macros, answers every coherent lookup with hit, the sharers to snoop and the transaction ID, and sends back-invalidations for displaced lines through an eviction tracker with per-class token buckets. Four QoS classes share the ways by quotas that firmware sets over AXI4-Lite from the counters of a utility monitor.
 
-![Routed layout of revision A](runs/035-routed.png)
+![Routed layout of revision A](runs/036-routed.png)
 
-The picture is the final routing image of run 035's revision A after its timing ECO, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
+The picture is the final routing image of run 036's revision A after its timing ECO, scaled down: the tag macros in two rows with their channel logic between facing macros, the rank and monitor macros on the west side, the spine between the rows, spread into the north-east corner, and the clock pin among the south pins.
 
 ## Status
 
 **Release 1.0** (commit 8cd1b0a, run 025) is the last release: revision A and revision B gave SIGNOFF PASS, and `signoff run --release` passed on both configurations. Its figures are in the records of runs 024 and 025.
 
-**The current design is signed off in both revisions.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates). A class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries, and, at its cap, while one of its reads waits for the cap with a younger request of its line behind it or in a full parking buffer (plan, section Eviction tracker and release). Run 035 built it from an empty build folder of a clean clone of commit f325b96 (record `runs/035-closing-run.rst`). The timing ECO's fourth pass stopped on a crash of OpenROAD in its fanout count, so the first pass's result is revision A's layout. The verdicts, from `signoff run` on that layout with the pending list of commit f86ca70:
+**The current design is signed off in both revisions.** It gates each SRAM's clock with the SRAM's enable (plan, section SRAM clock gates). A class held back by its token bucket also sends while a parked request waits for one of its unsent tracker entries, and, at its cap, while one of its reads waits for the cap with a younger request of its line behind it or in a full parking buffer (plan, section Eviction tracker and release). Run 036 built it from an empty build folder of a clean clone of commit c222c8a, and its timing ECO ran again with the clock sink repair of commit 0b5fcfd (record `runs/036-closing-run.rst`). The verdicts, from `make signoff` on that layout:
 
 - `SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-- `SIGNOFF PASS sf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Revision B keeps revision A's cells and wires outside its 91 rerouted nets.
+- `SIGNOFF PASS sf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Revision B changes 3 cells of revision A.
 
-The first sign-off of each revision, made by `make signoff` with the pending list of run 034, failed only because its rows for `slack` and `routing` no longer had a failure under them. Those rows are gone, and `signoff/pending` is empty. `signoff run --release` on the same layouts gave `SIGNOFF PASS sf_slice: 29 passed` and `SIGNOFF PASS sf_slice_eco: 30 passed` (record of run 035, section Release bars). No release is marked.
+`signoff/pending` is empty. The design's own bench catches 83.3% of the mutants, below the 85% release bar, so no release is marked.
 
-| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026, before its ECO) | Run 035, revision A after its ECO |
+| Power part, sign-off power report at SS on the workload | Release 1.0 (run 026, before its ECO) | Run 036, revision A after its ECO |
 | --- | --- | --- |
 | Stated macro power | 102.00 mW | 102.00 mW |
 | Macro Liberty internal power | 53.44 mW | 18.45 mW |
-| Macro Liberty switching and leakage | 3.31 mW | 3.13 mW |
-| Clock network | 4.95 mW | 4.85 mW |
-| Registers | 5.37 mW | 5.29 mW |
-| Combinational logic | 9.10 mW | 7.65 mW |
-| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.37 mW |
+| Macro Liberty switching and leakage | 3.31 mW | 3.08 mW |
+| Clock network | 4.95 mW | 4.92 mW |
+| Registers | 5.37 mW | 5.28 mW |
+| Combinational logic | 9.10 mW | 7.84 mW |
+| Total (`power_mw`) | 178.17 mW (run 025 after its ECO: 178.2 mW) | 141.57 mW |
 
 The parts are split by `scripts/power_parts.py` from the sign-off runs' folders. The tag and rank macros draw 1.014 mW of internal power each and the monitor macros 0.052 mW, the share of cycles in which they are enabled. The saving follows the kit's SRAM model, so it is an upper bound for a compiled memory.
 
 What is open:
 
-- **Setup margin.** Revision A meets setup in `func` at SS by +1.6 ps, from `alloc_line[0]` through the park decision of `sf_issue` into `u_issue.park_id[9]`. The timing views of the SRAMs are typical only, so paths through them are estimates.
-- **The ECO chain.** Its fourth pass crashed (signal 11 in `sta::CheckFanouts::check`) while checking an input that met its timing and slew limits, and the fifth did not run. The chain kept the first pass's result, as it is built to do.
+- **Setup margin.** Revision A meets setup in `func` at SS by +6.7 ps, from `u_victim.victim_q[9]` into `u_issue.park_line[114]`. The timing views of the SRAMs are typical only, so paths through them are estimates.
+- **Clock tree.** The tree is built on placement estimates, and run 036 needed the ECO's clock sink repair for one far register and twelve early leaves and gates.
 - **Ignoring `req_stop`.** A class whose reads are presented against its stop and fill the parking buffer sends without tokens, so its bucket no longer bounds it (interface specification, section Class stop; `make class-wait`, run `ignore_stop`: 37 of 40 sends without a token on commit c222c8a).
 - **`scan_en` timing.** Sign-off holds `scan_en` constant in every mode, so no mode times its edges before and after capture (design review row 47).
 - **Release.** Nothing is marked as a release. The own bench alone catches 83.3% of the mutant draw and 85.0% in control logic (commit c222c8a), one mutant below the 85% bar that binds at a release. The change of the class term redrew the mutants, and the new number 16 (the class term of parking entry 0) is caught only by the class wait bench (verification plan, section Mutants).
 
-| Target | Specification | Run 035, revision A | Run 035, revision B |
+| Target | Specification | Run 036, revision A | Run 036, revision B |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +1.6 ps in `func` at SS: pass (sign-off); TT +218.9 ps, FF +304.4 ps | +1.6 ps in `func` at SS, the same path: pass (sign-off); TT +219.1 ps, FF +304.0 ps |
-| Hold | at SS, TT and FF in every mode | +8.9 ps at FF: pass (sign-off) | +8.8 ps at FF: pass (sign-off) |
-| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 301.0 ps on clk, 305.4 ps on ctl_clk at SS (`make clock-report-final`) | 301.0 ps on clk at SS, revision A's tree (`make clock-report-b`) |
-| Port registers | within 55.6 ps of the mean arrival on clk | 36.8 ps at SS (`make clock-report-final`); passed by the sign-off command | passed (`make clock-report-b`) |
-| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 53.2 ps (sign-off) | pass, 53.2 ps (sign-off) |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, setup in every mode | +6.7 ps in `func` at SS: pass (sign-off); TT +138.0 ps, FF +184.0 ps | +6.8 ps in `func` at SS: pass (sign-off); TT +138.1 ps, FF +183.9 ps |
+| Hold | at SS, TT and FF in every mode | +6.0 ps at FF: pass (sign-off) | +6.0 ps at FF: pass (sign-off) |
+| Insertion delay | at most 350 ps on clk, 420 ps on ctl_clk | 302.2 ps on clk, 255.2 ps on ctl_clk at SS (`make clock-report-final`) | revision A's tree (`make clock-report-b` passed) |
+| Port registers | within 55.6 ps of the mean arrival on clk | 44.7 ps at SS (sign-off and `make clock-report-final`) | 44.8 ps at SS (sign-off) |
+| Clock slew | at most 60 ps at TT at registers' clock pins | pass, 49.9 ps (sign-off) | pass, 50.0 ps (sign-off) |
 | Slew, capacitance, fanout | 320 ps | none over (sign-off) | none over (sign-off) |
-| Static IR drop | at most 3% per rail | 1.04% at 141.4 mW at SS (sign-off) | 1.04% at 141.4 mW at SS (sign-off) |
+| Static IR drop | at most 3% per rail | 0.98% at 141.6 mW at SS (sign-off) | 0.98% at 141.6 mW at SS (sign-off) |
 | DRC, LVS, antennas | clean; no class of DRC error beyond a stock block's | routing, DRC and LVS pass, 0 router violations (sign-off); antennas not applicable, the kit has no antenna rules | as revision A: routing, DRC and LVS pass (sign-off) |
 | Equivalence, RTL comparison, structure, crossings | pass | pass (sign-off) | pass, equivalence to the RTL, and the frozen table against revision A's layout (sign-off) |
 | Gate-level simulation | the bench passes on the final netlist | pass (sign-off) | pass (sign-off) |
-| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge (`make check-floorplan-b`); 0 of 80,168 cells changed (`make eco-share`); 91 nets rerouted in a window, no marker on them in the check round |
-| SLVT share | at most 25% of cells | 8.7% of 80,168 cells (`make check-vt`) | 8.7% (`make check-vt-b`) |
+| Revision B pins and ECO share | 91 pins on the north edge; at most 3% of cells changed | | all 91 `bi_*` and `ack_*` pins on the north edge (`make check-floorplan-b`); 3 cells changed, 0.0037% (sign-off, `make eco-share`) |
+| SLVT share | at most 25% of cells | 10.0% of 80,539 cells (`make check-vt`) | passed (`make check-vt-b`) |
 | Floorplan, pin sides, scan chains | as planned | pass (`make check-floorplan-final`) | pass, revision B's pin sides (`make check-floorplan-b`) |
 | Scan shift | every chain shifts | pass, 2,450 bits over 8 chains (`make scan-shift`) | pass (`make scan-shift-b`) |
 | Lookup rate | one lookup every 2 cycles | 2 cycles (sign-off bench) | the same RTL |
 | Back-invalidation rate | one every 7 cycles, 200-cycle acknowledge round trip | 6.574 cycles (sign-off bench) | the same RTL |
 | Request to response | at most 6 cycles | 5 cycles (sign-off bench) | the same RTL |
 | Throughput with one class at its cap | one lookup every 2 cycles for the other classes | 2.000 cycles with the requester following `req_stop` (`make review`, run `capped_class`); 2.000 to 2.003 cycles with the capped class displacing lines that the others request (`make class-stop`, run `capped_shared_sets`), on commit f1680d3; a class 3 QUERY accepted on the cycle it is presented beside a class 0 read parked for its cap with three QUERYs of its line behind it (`make class-wait`, run `cap_wait_query`), on commit f325b96 | the same RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 83.3% (miss) and 85.0% by the design's own bench, which binds at a release (`signoff run --only lock,design,bench,mutants,coverage` on commit c222c8a) | the same RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic, by the design's own bench at a release | 96.7% and 95% with the extra benches; 83.3% (under the release bar) and 85.0% by the design's own bench (sign-off of run 036, commit 8af6de3) | the same RTL |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches (sign-off) | the same RTL |
-| Placed cells | about 50,000 | 80,168 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 80,168 |
+| Placed cells | about 50,000 | 80,539 standard cells, taps and fill excluded (the planned size is corrected, see run 001) | 80,539 |
 | Starting utilization | 53% at about 1.3:1 | core 310.82 x 238.95 um, 1.301:1, 56.3% of the core with the macros (sign-off) | the same floorplan |
 
-Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 035, after the pending rows of run 034 were removed. The own checks are those of run 035's steps. The `capped_class`, `capped_shared_sets` and `cap_wait_query` figures come from `make review`, `make class-stop` and `make class-wait` as the row says.
+Figures marked sign-off come from `signoff run signoff/sf_slice.toml` (revision A) and `signoff run signoff/sf_slice_eco.toml` (revision B) in run 036's `make signoff`. The own checks are those of the same steps. The `capped_class`, `capped_shared_sets` and `cap_wait_query` figures come from `make review`, `make class-stop` and `make class-wait` as the row says.
 
 ## Tools
 
